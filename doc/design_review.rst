@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan of the engine was reviewed against the requirements before any design
+work, by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below gives the failing case,
+its severity, the fix that the specification now carries, and the test or run
+that covers it. A second set of cases (S1 to S4) came from a later reading of
+the plan, and the architecture change of the coarse levels (A1) got the same
+treatment.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A delay store of D rows loses a pixel: a pixel waits D rows plus the
+       horizontal lag, so pixel (40, 600) was overwritten by row 55 before it
+       was read.
+     - high
+     - Each delay store keeps every row that is still waiting, the one being
+       written included (see Memory map in the plan).
+     - bench run ``workload`` on 1280-pixel lines, every output pixel checked
+   * - R2
+     - The band and reconstruction formats were too narrow: a dark dot at 700
+       on a grey wall gives B0 = -638, and R1 reaches 1,500 or -155.
+     - high
+     - B0 is rounded once to 12 bits signed with one fraction bit. R1 is 14 bits
+       signed and is not clamped.
+     - model self-test and bench run ``features`` (point features of both
+       signs at full contrast)
+   * - R3
+     - The SRAM clock advance of 0.8 ns does not cover ``A_DIN`` hold at the
+       slow corner (-58 ps where the branch splits at the root).
+     - high
+     - The SRAM clock pins get their own branch, split near the macros, about
+       1.0 ns ahead of the registers. The pack registers sit at the pins.
+     - placement and clock-tree runs: hold at every SRAM input pin at both
+       corners, in ``runs/``
+   * - R4
+     - The south row left 7.6 um for each halo with a 120 um channel.
+     - high
+     - The south channel is 80 um and macros stand about 10 um apart.
+     - floorplan check in CI
+   * - R5
+     - The shadows loaded the next frame's settings under the tail of the
+       current frame, and the tail waited through the vertical blanking.
+     - high
+     - The engine flushes its last rows by itself, and signals frame done only
+       when the last output pixel is in the output buffer. The shadows load at
+       the next accepted start of frame.
+     - bench run ``update`` (back-to-back frames at the minimum vertical
+       blanking with a change of size and gains)
+   * - R6
+     - Event toggles raised false interrupts after a reset of one domain, and
+       two events within two core cycles cancelled.
+     - high
+     - Frame done crosses as a pulse two core cycles long from flops that are
+       reset synchronously.
+     - bench runs ``core_reset``, ``cfg_reset`` and ``both_resets``, checking
+       ``irq``
+   * - R7
+     - ``cfg_rst_n`` asserted just before a start-of-frame edge changed the
+       register outputs inside the shadows' setup and hold window.
+     - high
+     - The register data and ``COMMIT`` flops are reset synchronously, so they
+       change only on a ``cfg_clk`` edge.
+     - bench runs ``cfg_reset`` and ``both_resets``, and the four-state
+       simulation after reset
+   * - R8
+     - ``LEVELS = 2`` kept the three-level latency and memory map.
+     - high
+     - The row delay D and every store's depth derive from ``LEVELS``, and
+       stores that span macros interleave them word by word.
+     - bench run of the frozen ``LEVELS``, and the model at both values
+   * - R9
+     - Cb and Cr of one 4:2:2 pair got different gains at a NIR edge, which
+       shifts the hue.
+     - medium
+     - One gain for each pair, from the summed output and input luminance of
+       its two pixels.
+     - bench run ``features`` (a NIR-only edge inside one pair)
+   * - R10
+     - The visible weight was 0/0 in flat or clipped areas.
+     - medium
+     - One LSB is added to each saliency, so equal saliencies give one half.
+     - model self-test and bench run ``features`` (flat and clipped regions)
+   * - R11
+     - A start of frame could split a two-register update.
+     - low
+     - A ``COMMIT`` bit: the shadows load at a start of frame only while it is
+       set.
+     - bench run ``update`` (writes in mid-frame and across a start of frame)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Software writes a second update while ``COMMIT`` is still pending, and
+       a start of frame loads half of it. A ``COMMIT`` write on the edge of
+       the engine's clear could also be lost.
+     - high
+     - While ``COMMIT`` is set, writes to shadowed registers are not performed
+       and get ``SLVERR``. A ``COMMIT`` write on the clearing edge wins.
+     - bench run ``registers``, and the formal proof of the register file
+   * - S2
+     - Sixteen delay rows interleaved row by row do not fit M5 to M7, since six
+       rows of 374 words exceed one macro.
+     - high
+     - M5 to M7 are interleaved word by word.
+     - bench run ``workload`` at full width
+   * - S3
+     - The plan gave two times for the shadow load (end of flush, start of
+       frame), so the model and the RTL could disagree by a frame.
+     - medium
+     - The shadows load only when a start-of-frame beat is accepted while
+       ``COMMIT`` is set, and apply to that frame.
+     - bench run ``update`` (settings committed in the vertical blanking)
+   * - S4
+     - Sign-off allowed no skew between the ``core_clk`` and ``cfg_clk``
+       ports, so a 150 ps late ``core_clk`` could split a shadow load.
+     - high
+     - The integration notes bound the skew between the two clock ports, and
+       the constraints add that bound to the uncertainty of every path between
+       the two clocks, in both modes.
+     - sign-off timing in both modes

@@ -1,0 +1,183 @@
+Interface
+=========
+
+This page gives what you see at the ports and registers of ``ife_top``. It is
+written to verify from: every rule that the testbench checks is stated here
+once.
+
+Ports
+-----
+
+=================  =====  =========  ==============================================
+Port               Dir    Clock      Function
+=================  =====  =========  ==============================================
+``core_clk``       in                engine clock, 85 MHz
+``cfg_clk``        in                register clock, ``core_clk`` divided by two, rising edges aligned
+``core_rst_n``     in                engine reset, asynchronous assertion, active low
+``cfg_rst_n``      in                register reset, asynchronous assertion, active low
+``s_axis_tdata``   in     core_clk   32 bits: ``Y`` ``[9:0]``, ``N`` ``[19:10]``, ``C`` ``[27:20]``
+``s_axis_tvalid``  in     core_clk
+``s_axis_tready``  out    core_clk
+``s_axis_tuser``   in     core_clk   start of frame, on the first pixel
+``s_axis_tlast``   in     core_clk   end of line, on column ``W - 1``
+``m_axis_tdata``   out    core_clk   24 bits: ``F`` ``[9:0]``, ``C'`` ``[17:10]``, ``[23:18]`` zero
+``m_axis_tvalid``  out    core_clk
+``m_axis_tready``  in     core_clk
+``m_axis_tuser``   out    core_clk   start of frame, on output pixel (0, 0)
+``m_axis_tlast``   out    core_clk   end of line, on column ``W - 1``
+``s_axil_*``       both   cfg_clk    AXI4-Lite slave, 8-bit address, 32-bit data
+``irq``            out    cfg_clk    level, high while an enabled status bit is set
+``scan_en``        in     core_clk   scan shift enable, 0 in functional mode
+``test_mode``      in     core_clk   test mode, 0 in functional mode
+``scan_in[7:0]``   in     core_clk   scan chain inputs
+``scan_out[7:0]``  out    core_clk   scan chain outputs, low in functional mode
+=================  =====  =========  ==============================================
+
+Video input
+-----------
+
+The engine starts a frame on a beat with ``s_axis_tuser`` high. While it waits
+for that beat, ``s_axis_tready`` is high and beats with ``s_axis_tuser`` low
+are accepted and dropped. Each dropped beat sets ``FRAME_ERROR``.
+
+Once a frame has started, the engine accepts exactly ``W x H`` beats, row by
+row, with the ``W`` and ``H`` that were in effect at its first beat. It counts
+the beats itself. A beat whose ``s_axis_tlast`` is not high exactly on column
+``W - 1``, or a later beat with ``s_axis_tuser`` high, sets ``FRAME_ERROR`` and
+is otherwise taken as an ordinary pixel.
+
+``s_axis_tready`` can be low in a frame for three reasons:
+
+* the output is stalled (``m_axis_tready`` low), which stops the whole engine,
+* the engine spends 64 cycles at the end of each row before it takes the next
+  row's first beat,
+* after the last beat of a frame, the engine is flushing the frame.
+
+The engine flushes by itself. After the last input beat it produces the
+remaining output rows, and when the frame's last output pixel has entered the
+output buffer it signals frame done and raises ``s_axis_tready`` for the next
+frame.
+
+Blanking
+~~~~~~~~
+
+A source that keeps at least 64 idle cycles between rows is never stalled in
+active lines, so the engine takes one pixel per clock there.
+
+After a frame's last beat, the flush takes about ``D x (W + 64)`` cycles, where
+``D`` is the row delay of the engine (13 at ``LEVELS = 3`` and 5 at
+``LEVELS = 2``). A source whose vertical blanking is at least ``D + 1`` rows of
+``W + 64`` cycles or more is never stalled at a frame start.
+
+For 1280 x 800 at 60 frames/s, a line of 1,600 cycles and a frame of 1,416,667
+cycles leave 85 lines of vertical blanking, far more than either limit.
+
+Latency
+~~~~~~~
+
+Output row ``r`` leaves while input row ``r + D`` arrives. With no
+back-pressure, no output pixel leaves more than 20 input line periods plus 40
+cycles after its input pixel arrived.
+
+Video output
+------------
+
+Output pixels leave in raster order, one frame of ``W x H`` for each input
+frame. ``m_axis_tuser`` is high on pixel (0, 0) and ``m_axis_tlast`` on column
+``W - 1`` of every row. ``m_axis_tdata`` holds its value while ``m_axis_tvalid``
+is high and ``m_axis_tready`` is low.
+
+``m_axis_tready`` may be low for any number of cycles. The engine then stops
+and resumes without loss.
+
+Registers
+---------
+
+The registers sit on ``cfg_clk``. Every register is 32 bits wide, and unused
+bits read as zero.
+
+==========  ===============  =======  ===========================================
+Address     Name             Access   Fields
+==========  ===============  =======  ===========================================
+``0x00``    ``CONTROL``      RW       ``[0]`` ``COMMIT``: write 1 to request a shadow load; reads 1 while pending
+``0x04``    ``FRAME_SIZE``   RW, S    ``[10:0]`` ``WIDTH``, ``[26:16]`` ``HEIGHT``
+``0x08``    ``CHROMA_GAIN``  RW, S    ``[7:0]`` ``GAIN_MIN``, ``[15:8]`` ``GAIN_MAX``, six fraction bits
+``0x0C``    ``IRQ_STATUS``   RW1C     ``[0]`` ``FRAME_DONE``, ``[1]`` ``FRAME_ERROR``
+``0x10``    ``IRQ_ENABLE``   RW       ``[0]`` ``FRAME_DONE``, ``[1]`` ``FRAME_ERROR``
+``0x14``    ``FRAME_COUNT``  RO       ``[15:0]`` frames completed since the register reset, wrapping
+``0x18``    ``INFO``         RO       ``[3:0]`` ``LEVELS``, ``[11:8]`` ``D`` low 4 bits, ``[31:16]`` 0x1FE0
+==========  ===============  =======  ===========================================
+
+Reset values: ``WIDTH`` 1280, ``HEIGHT`` 800, ``GAIN_MIN`` 0x20 (0.5),
+``GAIN_MAX`` 0x80 (2.0), all other fields 0.
+
+``WIDTH`` is stored rounded down to a multiple of 8 and limited to 32 to 1280.
+``HEIGHT`` is stored rounded down to a multiple of 4 and limited to 16 to 1024.
+A read returns the stored value.
+
+Registers marked S are shadowed. The engine works from its own shadow copies,
+which it loads only when it accepts a start-of-frame beat while ``COMMIT`` is
+set. That load clears ``COMMIT``, and the loaded values apply to that frame. A
+frame therefore never sees part of an update.
+
+While ``COMMIT`` is set, a write to a shadowed register is not performed and is
+answered with ``SLVERR``. This keeps a second update from mixing with a pending
+one. Wait for ``COMMIT`` to read 0 before the next update.
+
+The first start-of-frame beat after an engine reset loads the shadows whether or
+not ``COMMIT`` is set, and clears ``COMMIT``.
+
+Transfers
+~~~~~~~~~
+
+Each transfer on the register port is answered with ``OKAY``, except a write to
+a shadowed register while ``COMMIT`` is set and any access to an address that
+is not in the table, which get ``SLVERR``. Byte strobes are honoured on every RW
+register. ``IRQ_STATUS`` clears the bits that are written as 1.
+
+The write address and write data channels are accepted together: ``awready``
+and ``wready`` rise in the same cycle, once both valids are high and no write
+response is waiting. A read and a write may be presented at once. The read is
+served first, and is answered from the register values before the write.
+
+Frame done and interrupt
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``FRAME_DONE`` is set when a frame's last output pixel has entered the output
+buffer. ``FRAME_ERROR`` is set by the input errors above. ``irq`` is high while
+``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+When the engine sets a status bit on the same ``cfg_clk`` edge on which
+software clears it, the bit stays set.
+
+When software writes ``COMMIT`` as 1 on the same ``cfg_clk`` edge on which the
+engine loads the shadows and clears it, ``COMMIT`` stays set, and the next
+frame loads the shadows again.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. ``test_mode`` bypasses both synchronizers.
+
+=================  ======================================================================
+Reset              Effect
+=================  ======================================================================
+``core_rst_n``     Any frame in progress is abandoned, and its output is not completed.
+                   ``s_axis_tready`` and ``m_axis_tvalid`` are low while the reset is in
+                   effect and for two cycles after its release. Registers keep their values.
+                   The engine then waits for a start-of-frame beat.
+``cfg_rst_n``      Every register returns to its reset value. ``s_axil_awready``,
+                   ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``,
+                   ``s_axil_rvalid`` and ``irq`` are low while the reset is in effect and
+                   for two ``cfg_clk`` cycles after its release. A transfer under way is
+                   dropped. The engine finishes its frame with its shadow copies.
+=================  ======================================================================
+
+Each reset must be held low for at least four cycles of its own clock, with that
+clock running. This covers both synchronizer stages and the registers that are
+reset synchronously.
+
+A frame-done event that the engine raises while ``cfg_rst_n`` is in effect is
+lost. A frame-done event that the engine raises in the cycle in which
+``core_rst_n`` is asserted may be seen or lost. Either outcome is correct.

@@ -1,0 +1,237 @@
+Image fusion engine
+===================
+
+The image fusion engine merges the visible luminance and the near-infrared
+(NIR) image of an RGB-IR camera into one luminance image, in the manner of
+exposure fusion. Both inputs are decomposed into Laplacian pyramids. A visible
+weight is computed for every pixel from local contrast and well-exposedness and
+is smoothed down its own Gaussian pyramid. Each band is blended with its weight,
+the blended pyramid is collapsed into the output luminance, and the visible
+chroma is scaled by the ratio of output to input luminance.
+
+The block is ``ife_top``. It runs on ``core_clk`` at 85 MHz in IHP SG13G2, takes
+one pixel per clock in active lines, and holds its line stores in ten
+``RM_IHPSG13_1P_2048x64_c2_bm_bist`` macros. The parameter ``LEVELS`` sets the
+pyramid depth to 2 or 3.
+
+This document is the specification. The reference model in ``model/`` follows
+it bit for bit, and the testbench checks every output pixel against the model.
+
+Function
+--------
+
+Frame and pixel format
+~~~~~~~~~~~~~~~~~~~~~~
+
+A frame is ``W`` pixels wide and ``H`` rows high, as loaded from the
+``FRAME_SIZE`` register. ``W`` is a multiple of 8 from 32 to 1280, and ``H`` is
+a multiple of 4 from 16 to 1024. Each input pixel carries three samples:
+
+========  ==========  =====  ============================================
+Sample    Bits        Width  Meaning
+========  ==========  =====  ============================================
+``Y``     ``[9:0]``   10     visible luminance
+``N``     ``[19:10]`` 10     NIR
+``C``     ``[27:20]`` 8      chroma, 4:2:2: Cb on even columns, Cr on odd
+========  ==========  =====  ============================================
+
+The output pixel carries the fused luminance ``F`` in ``[9:0]`` and the scaled
+chroma ``C'`` in ``[17:10]``. Bits ``[31:28]`` of the input are ignored and bits
+``[23:18]`` of the output are zero.
+
+Notation
+~~~~~~~~
+
+All arithmetic is on integers. ``a >> n`` is an arithmetic shift right, which
+rounds towards minus infinity for negative values. ``clamp(a, lo, hi)`` limits
+``a`` to ``[lo, hi]``.
+
+Pixels outside an image are mirrored about its edge pixel without repeating
+it. For an image of size ``n`` along one axis, index ``i`` reads
+``mirror(i, n)``:
+
+* ``-i`` for ``i < 0``,
+* ``2(n - 1) - i`` for ``i > n - 1``,
+* ``i`` otherwise.
+
+Level ``l`` of a pyramid has ``W_l = W >> l`` columns and ``H_l = H >> l``
+rows. The top level is ``T = LEVELS - 1``.
+
+REDUCE and EXPAND
+~~~~~~~~~~~~~~~~~
+
+Both filters use the binomial taps ``w = (1, 4, 6, 4, 1)`` for
+``m = -2 .. 2``, applied separably, so the taps of one output add up to 256.
+
+REDUCE takes a fine image ``P`` of size ``n x m`` to a coarse image of size
+``n/2 x m/2``. Its unnormalized sum is
+
+.. code-block:: none
+
+   S(i, j) = sum over a, b in -2..2 of  w[a] * w[b] * P(mirror(2i + a), mirror(2j + b))
+
+where ``i`` is the coarse row and ``j`` the coarse column. The result is scaled
+and rounded once, as given for each use below.
+
+EXPAND takes a coarse image ``G`` of size ``n x m`` to a fine image of size
+``2n x 2m``. Along one axis, fine index ``2k`` weighs coarse samples
+``k - 1, k, k + 1`` by ``1, 6, 1`` and fine index ``2k + 1`` weighs ``k, k + 1``
+by ``4, 4``, with coarse indices mirrored in the coarse size. The two axes
+multiply, so the weights of one output add up to 64, and
+
+.. code-block:: none
+
+   EXPAND(G)(y, x) = (S_e(y, x) + 32) >> 6
+
+where ``S_e`` is the weighted sum. EXPAND keeps the units of its input.
+
+Gaussian pyramids
+~~~~~~~~~~~~~~~~~
+
+The level-0 images are the inputs ``Y`` and ``N``. Levels 1 and 2 carry 12-bit
+unsigned values with two fraction bits:
+
+* ``G1 = (S + 32) >> 6``, with ``S`` the REDUCE sum of the 10-bit level-0 image,
+* ``G2 = (S + 128) >> 8``, with ``S`` the REDUCE sum of ``G1``.
+
+The same rules build ``G1Y``, ``G2Y`` from ``Y`` and ``G1N``, ``G2N`` from
+``N``.
+
+Laplacian bands
+~~~~~~~~~~~~~~~
+
+Every band is in units of a quarter of an input step (two fraction bits) and is
+13 bits signed. For each input ``P`` in ``Y, N``:
+
+* ``L0 = 4 * P - EXPAND(G1)``,
+* ``L1 = G1 - EXPAND(G2)``, only when ``LEVELS = 3``.
+
+The top level ``T`` has no band: it is blended as a Gaussian level.
+
+Weights
+~~~~~~~
+
+For each input ``P`` in ``Y, N`` at level 0:
+
+* Local contrast: ``K = |4 P(y, x) - P(y, x - 1) - P(y, x + 1) - P(y - 1, x) - P(y + 1, x)|``,
+  with mirrored borders. ``K`` is 12 bits (0 to 4092).
+* Well-exposedness: ``d = P - 512`` and ``E = EXPOSURE[min(d * d >> 12, 63)]``,
+  with the 8-bit table below.
+* Saliency: ``s = ((K * E) >> 4) + 1``, 17 bits. The added LSB keeps the
+  denominator of the weight above zero.
+
+The visible weight is ``w0 = floor(256 * sY / (sY + sN))``, 8 bits from 0 to
+255. Equal saliencies, zero contrast included, give 128.
+
+``EXPOSURE[i] = floor(255 * exp(-(4096 i + 2048) / 83722) + 0.5)`` is a Gaussian
+of the distance from mid-grey with a sigma of 0.2 of full scale, sampled at the
+middle of each bin:
+
+.. code-block:: none
+
+   249 237 226 215 205 195 186 177 168 160 153 145 138 132 125 119
+   114 108 103  98  94  89  85  81  77  73  70  66  63  60  57  55
+    52  50  47  45  43  41  39  37  35  33  32  30  29  28  26  25
+    24  23  22  21  20  19  18  17  16  15  15  14  13  13  12  11
+
+The weight pyramid carries 10-bit unsigned weights in units of 1/1024:
+
+* ``Wg1 = (S + 32) >> 6``, with ``S`` the REDUCE sum of ``w0``,
+* ``Wg2 = (S + 128) >> 8``, with ``S`` the REDUCE sum of ``Wg1``.
+
+Blending
+~~~~~~~~
+
+Each level blends the NIR band towards the visible band by its weight,
+``B = N + w (Y - N)``:
+
+* Level 0: ``B0 = (256 LN0 + w0 (LY0 - LN0) + 256) >> 9``. This rounds the band
+  once, to 12 bits signed with one fraction bit, for its delay store.
+* Level 1 below the top: ``B1 = (1024 LN1 + Wg1 (LY1 - LN1) + 512) >> 10``,
+  13 bits signed with two fraction bits.
+* Top level ``T``: ``BT = (1024 GTN + WgT (GTY - GTN) + 512) >> 10``, 12 bits
+  unsigned with two fraction bits.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+The blended pyramid is collapsed from the top:
+
+* ``RT = BT``,
+* ``R1 = B1 + EXPAND(R2)`` when ``LEVELS = 3``, 14 bits signed with two
+  fraction bits. It is not clamped.
+* ``F = clamp((2 B0 + EXPAND(R1) + 2) >> 2, 0, 1023)``, the 10-bit output.
+
+Chroma
+~~~~~~
+
+Chroma is scaled by one gain for each 4:2:2 pair of columns ``2j, 2j + 1``, so
+both samples of a pair see the same gain:
+
+* ``Fs = F(2j) + F(2j + 1)`` and ``Ys = Y(2j) + Y(2j + 1)``, 11 bits each,
+* ``g = min(floor(64 Fs / Ys), 255)``, and for a black input pair (``Ys = 0``)
+  ``g = 64`` (unity) when ``Fs = 0`` and ``g = 255`` otherwise,
+* ``g' = max(min(g, GAIN_MAX), GAIN_MIN)``, unsigned with six fraction bits,
+* ``C' = clamp(128 + (((C - 128) g' + 32) >> 6), 0, 255)`` for both samples.
+
+``GAIN_MIN`` and ``GAIN_MAX`` come from the ``CHROMA_GAIN`` register. When
+``GAIN_MIN`` is above ``GAIN_MAX``, ``GAIN_MIN`` applies.
+
+Clocking
+--------
+
+``core_clk`` runs at 85 MHz (11.764 ns). ``cfg_clk`` is made by the SoC's clock
+controller by dividing the same source by two, and its rising edges coincide
+with every second rising edge of ``core_clk``. The constraints declare it at
+23.528 ns with aligned edges, so every path between the two clocks is timed as
+synchronous, and no synchronizer stands between them.
+
+The two clocks reach the block on separate branches of the SoC's tree. The skew
+between the ``core_clk`` and ``cfg_clk`` ports must stay within 150 ps, and the
+constraints add that amount to the setup and hold uncertainty of every path
+between the two clocks, in every mode.
+
+Values cross between the clocks in three ways:
+
+* The register file's outputs (the shadowed fields and ``COMMIT``) are read
+  by the core. They change only on ``cfg_clk`` edges, and the core samples
+  them only on the edge that accepts a start-of-frame beat.
+* Core events (frame done, frame error, shadow load) cross as pulses exactly
+  two ``core_clk`` cycles long. A one-cycle pulse can fall between two
+  ``cfg_clk`` edges, and a two-cycle pulse holds exactly one of them.
+* Every flop whose output crosses to the other clock is reset synchronously on
+  its own clock, so a reset of one domain never changes a value inside the
+  other domain's setup and hold window.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock, behind the wrapper ``ife_reset_sync``.
+``test_mode`` bypasses the synchronizers so that scan controls the resets. The
+effect of each reset alone, its minimum length of four cycles of its own clock,
+and the outcome of a reset during a transfer are given in the interface
+description. While ``core_rst_n`` is in effect, no video beat is accepted and
+no output beat is offered. While ``cfg_rst_n`` is in effect, no register
+transfer is accepted, and the engine finishes its frame with its shadow copies.
+
+Modes
+-----
+
+======  ==============================================  ==================================
+Mode    Settings                                        Clocks
+======  ==============================================  ==================================
+func    ``scan_en`` = 0, ``test_mode`` = 0              ``core_clk`` 11.764 ns, ``cfg_clk`` 23.528 ns
+shift   ``scan_en`` = 1, ``test_mode`` = 1              one 50 ns test clock on both ports
+======  ==============================================  ==================================
+
+In shift mode eight scan chains, stitched by placement and balanced to within
+one flop, run from ``scan_in[7:0]`` to ``scan_out[7:0]``. A chain crosses
+between the two clock trees at most once, through a lockup latch. Clock gates
+are ``sg13g2_slgcp_1`` behind the wrapper ``ife_clock_gate``, with their test
+enable on ``scan_en``. While ``test_mode`` is 1, every SRAM's memory enable is
+held off, so shift never writes a macro.
+
+Gated groups are each pyramid level's datapath, the weight unit, the chroma
+stage, the pack and capture registers of the line stores, and the register
+file's write groups.
