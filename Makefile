@@ -26,4 +26,4 @@ function:
 test: model-check function formal ci-flow early floorplan-check
 
 -include flow/flow.mk
--include formal/formal.mk
+-include formal/Makefile

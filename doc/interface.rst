@@ -113,39 +113,91 @@ Reset values: ``WIDTH`` 1280, ``HEIGHT`` 800, ``GAIN_MIN`` 0x20 (0.5),
 
 ``WIDTH`` is stored rounded down to a multiple of 8 and limited to 32 to 1280.
 ``HEIGHT`` is stored rounded down to a multiple of 4 and limited to 16 to 1024.
-A read returns the stored value.
+Only the field bits of the written word are used, so a ``WIDTH`` of 2,080 is
+taken as 32. A read returns the stored value.
 
 Registers marked S are shadowed. The engine works from its own shadow copies,
 which it loads only when it accepts a start-of-frame beat while ``COMMIT`` is
 set. That load clears ``COMMIT``, and the loaded values apply to that frame. A
 frame therefore never sees part of an update.
 
+The shadows take the register values as they stand before the ``core_clk`` edge
+that accepts the start-of-frame beat. ``COMMIT`` clears on the first
+``cfg_clk`` edge after that ``core_clk`` edge, and until then a write to a
+shadowed register is still refused.
+
 While ``COMMIT`` is set, a write to a shadowed register is not performed and is
 answered with ``SLVERR``. This keeps a second update from mixing with a pending
-one. Wait for ``COMMIT`` to read 0 before the next update.
+one. Wait for ``COMMIT`` to read 0 before the next update. Writing 0 to
+``COMMIT`` has no effect, so a pending load cannot be withdrawn.
 
 The first start-of-frame beat after an engine reset loads the shadows whether or
-not ``COMMIT`` is set, and clears ``COMMIT``.
+not ``COMMIT`` is set, and clears ``COMMIT``. A write whose handshake is on or
+after the edge that accepts that beat is not in the frame, and applies only
+after a later commit or engine reset.
 
 Transfers
 ~~~~~~~~~
 
 Each transfer on the register port is answered with ``OKAY``, except a write to
 a shadowed register while ``COMMIT`` is set and any access to an address that
-is not in the table, which get ``SLVERR``. Byte strobes are honoured on every RW
-register. ``IRQ_STATUS`` clears the bits that are written as 1.
+is not in the table, which get ``SLVERR``. A read answered with ``SLVERR``
+returns zero data, and a write answered with ``SLVERR`` changes nothing. A
+write to a read-only register is answered with ``OKAY`` and has no effect.
+Address bits ``[1:0]`` are ignored.
 
-The write address and write data channels are accepted together: ``awready``
-and ``wready`` rise in the same cycle, once both valids are high and no write
-response is waiting. A read and a write may be presented at once. The read is
-served first, and is answered from the register values before the write.
+Byte strobes are honoured on every writable register. A byte whose strobe is
+low keeps its stored value. ``WIDTH`` and ``HEIGHT`` are rounded and limited
+after the written bytes are merged with the stored ones. ``IRQ_STATUS`` clears
+the bits that are written as 1, and only when ``wstrb[0]`` is high. ``COMMIT``
+is set only when ``wstrb[0]`` is high.
+
+A write takes effect on the ``cfg_clk`` edge of its handshake. The ``COMMIT``
+test uses the value before that edge, so a shadowed write on the edge on which
+``COMMIT`` clears still gets ``SLVERR``. A read returns the register values as
+they stand before the edge of its address handshake.
+
+The write address and write data channels are accepted together. Every output
+of the port is a register, so each response starts in the cycle after the edge
+that causes it:
+
+==========================================  ===================================================
+Output                                      Behaviour
+==========================================  ===================================================
+``awready``, ``wready``                     Rise together after an edge that samples ``awvalid``
+                                            and ``wvalid`` high while ``bvalid`` and ``awready``
+                                            are low. They are high for exactly one cycle, so the
+                                            handshake is on the next edge.
+``bvalid``, ``bresp``                       Rise in the cycle after the write handshake and hold
+                                            until an edge samples ``bready`` high.
+``arready``                                 Rises after an edge that samples ``arvalid`` high
+                                            while ``rvalid`` and ``arready`` are low. It is high
+                                            for exactly one cycle.
+``rvalid``, ``rresp``, ``rdata``            Rise in the cycle after the read handshake and hold
+                                            until an edge samples ``rready`` high.
+==========================================  ===================================================
+
+A write therefore completes its handshake on the second edge after you present
+it, and the next write is accepted no earlier than the second edge after the
+edge that takes the response. Reads behave in the same way. The read and write
+channels are independent. When both handshakes fall on the same edge, the read
+returns the values before the write, and ``rvalid`` and ``bvalid`` rise together.
 
 Frame done and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``FRAME_DONE`` is set when a frame's last output pixel has entered the output
 buffer. ``FRAME_ERROR`` is set by the input errors above. ``irq`` is high while
-``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``irq`` is a register that changes on
+the same ``cfg_clk`` edge as the status or enable bit that causes the change.
+
+The engine passes each event to the register file as a pulse two ``core_clk``
+cycles long, which exactly one ``cfg_clk`` edge samples, the first one after the
+pulse starts. The status bit is set and ``FRAME_COUNT`` counts on that edge. An
+event that occurs one or two ``core_clk`` cycles after the event that started a
+pulse of the same kind is merged into that pulse and counted once. In practice
+this merges runs of ``FRAME_ERROR`` events only, since two frames cannot
+complete so close together.
 
 When the engine sets a status bit on the same ``cfg_clk`` edge on which
 software clears it, the bit stays set.
@@ -158,26 +210,39 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. ``test_mode`` bypasses both synchronizers.
+synchronizer on its own clock. ``test_mode`` bypasses both synchronizers. A
+reset is in effect from its assertion until the second rising edge of its clock
+after the port is released.
 
 =================  ======================================================================
 Reset              Effect
 =================  ======================================================================
 ``core_rst_n``     Any frame in progress is abandoned, and its output is not completed.
                    ``s_axis_tready`` and ``m_axis_tvalid`` are low while the reset is in
-                   effect and for two cycles after its release. Registers keep their values.
-                   The engine then waits for a start-of-frame beat.
+                   effect and for two cycles after its release. Registers keep their values,
+                   and the shadows return to the register reset values. The engine then
+                   waits for a start-of-frame beat, which loads the shadows.
 ``cfg_rst_n``      Every register returns to its reset value. ``s_axil_awready``,
                    ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``,
-                   ``s_axil_rvalid`` and ``irq`` are low while the reset is in effect and
-                   for two ``cfg_clk`` cycles after its release. A transfer under way is
-                   dropped. The engine finishes its frame with its shadow copies.
+                   ``s_axil_rvalid`` and ``irq`` are low while the reset is in effect. The
+                   readies can rise no earlier than the third ``cfg_clk`` rising edge
+                   after the release. The engine finishes its frame with its shadow copies.
 =================  ======================================================================
 
 Each reset must be held low for at least four cycles of its own clock, with that
 clock running. This covers both synchronizer stages and the registers that are
-reset synchronously.
+reset synchronously. The register data, ``COMMIT`` and the event pulses are
+reset synchronously, so a reset of one domain changes them only on an edge of
+its own clock.
 
-A frame-done event that the engine raises while ``cfg_rst_n`` is in effect is
+A ``cfg_rst_n`` assertion drops a transfer under way. A response that is
+waiting is withdrawn at once and never given, so a bus master that is not reset
+with the block must not wait for it. A request that is still presented when the
+reset ends is served as a new transfer.
+
+An event that reaches the register file while ``cfg_rst_n`` is in effect is
 lost. A frame-done event that the engine raises in the cycle in which
-``core_rst_n`` is asserted may be seen or lost. Either outcome is correct.
+``core_rst_n`` is asserted may be seen or lost. Either outcome is correct. In the
+same way, a ``core_rst_n`` assertion within two ``core_clk`` cycles after a
+shadow load may leave ``COMMIT`` set. The first frame after the reset then loads
+the shadows again and clears it.
