@@ -50,7 +50,8 @@ is otherwise taken as an ordinary pixel.
 
 * the output is stalled (``m_axis_tready`` low), which stops the whole engine,
 * the engine spends 64 cycles at the end of each row before it takes the next
-  row's first beat,
+  row's first beat, so ``s_axis_tready`` is low for up to 64 cycles there
+  (fewer when its input buffer has room),
 * after the last beat of a frame, the engine is flushing the frame.
 
 The engine flushes by itself. After the last input beat it produces the
@@ -134,7 +135,10 @@ one. Wait for ``COMMIT`` to read 0 before the next update. Writing 0 to
 The first start-of-frame beat after an engine reset loads the shadows whether or
 not ``COMMIT`` is set, and clears ``COMMIT``. A write whose handshake is on or
 after the edge that accepts that beat is not in the frame, and applies only
-after a later commit or engine reset.
+after a later commit or engine reset. Because this load does not wait for
+``COMMIT``, a first frame that starts between two writes of one update sees
+the first write only. Hold the video input, or finish the update and commit it,
+before the first frame after an engine reset.
 
 Transfers
 ~~~~~~~~~

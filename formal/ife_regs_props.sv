@@ -35,6 +35,13 @@ module ife_regs_props (
 
   ife_regs u_regs (.*);
 
+  // Model the register file's reset copy
+  logic data_rst_n = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    data_rst_n <= cfg_rst_n;
+  end
+
   logic [3:0] steps = 4'd0;
   logic       clock_last = 1'b0;
   logic       clock_rose;
@@ -55,7 +62,7 @@ module ife_regs_props (
     if (steps != 4'd0) begin
       assume (cfg_clk != clock_last);
     end
-    if (steps < 4'd4) begin
+    if (steps < 4'd6) begin
       assume (!cfg_rst_n);
     end
   end
@@ -78,7 +85,7 @@ module ife_regs_props (
       end
 
       // Hold the shadowed values while a commit is pending
-      if (clock_rose && $past(reg_commit) && $past(cfg_rst_n)) begin
+      if (clock_rose && $past(reg_commit) && $past(data_rst_n)) begin
         assert ($stable(reg_width));
         assert ($stable(reg_height));
         assert ($stable(reg_gain_min));
@@ -86,24 +93,24 @@ module ife_regs_props (
       end
 
       // Let a commit write win over a load on the same edge
-      if (clock_rose && $past(cfg_rst_n) && $past(commit_handshake)) begin
+      if (clock_rose && $past(data_rst_n) && $past(commit_handshake)) begin
         assert (reg_commit);
       end
 
       // Clear on a load without a commit write
-      if (clock_rose && $past(cfg_rst_n) && $past(event_loaded) && !$past(commit_handshake)) begin
+      if (clock_rose && $past(data_rst_n) && $past(event_loaded) && !$past(commit_handshake)) begin
         assert (!reg_commit);
       end
 
       // Refuse a shadowed write while a commit is pending
-      if (clock_rose && $past(cfg_rst_n) && cfg_rst_n && $past(shadowed_handshake) && $past(reg_commit)) begin
+      if (clock_rose && $past(data_rst_n) && $past(cfg_rst_n) && cfg_rst_n && $past(shadowed_handshake) && $past(reg_commit)) begin
         assert (s_axil_bvalid && s_axil_bresp == 2'b10);
       end
 
       // Reach the same-edge cases
-      cover (clock_rose && $past(cfg_rst_n) && $past(commit_handshake) && $past(event_loaded));
-      cover (clock_rose && $past(cfg_rst_n) && $past(shadowed_handshake) && $past(reg_commit));
-      cover (clock_rose && $past(cfg_rst_n) && $past(shadowed_handshake) && !$past(reg_commit) && reg_width == 11'd32);
+      cover (clock_rose && $past(data_rst_n) && $past(commit_handshake) && $past(event_loaded));
+      cover (clock_rose && $past(data_rst_n) && $past(shadowed_handshake) && $past(reg_commit));
+      cover (clock_rose && $past(data_rst_n) && $past(shadowed_handshake) && !$past(reg_commit) && reg_width == 11'd32);
     end
   end
 

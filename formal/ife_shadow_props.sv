@@ -24,6 +24,13 @@ module ife_shadow_props (
 
   ife_shadow u_shadow (.*);
 
+  // Model the shadows' reset copy
+  logic data_rst_n = 1'b0;
+
+  always @(posedge core_clk) begin
+    data_rst_n <= core_rst_n;
+  end
+
   logic [3:0] steps = 4'd0;
   logic       clock_last = 1'b0;
   logic       clock_rose;
@@ -50,7 +57,7 @@ module ife_shadow_props (
     if (steps != 4'd0) begin
       assume (core_clk != clock_last);
     end
-    if (steps < 4'd4) begin
+    if (steps < 4'd6) begin
       assume (!core_rst_n);
     end
   end
@@ -61,7 +68,7 @@ module ife_shadow_props (
   always @(posedge core_clk) begin
     events_before      <= events;
     events_before_that <= events_before;
-    if (!core_rst_n) begin
+    if (!data_rst_n) begin
       edges_out_of_reset <= 2'd0;
     end else if (edges_out_of_reset != 2'd3) begin
       edges_out_of_reset <= edges_out_of_reset + 2'd1;
@@ -70,14 +77,14 @@ module ife_shadow_props (
 
   // Expect a load on a commit or on the first frame after a reset
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!data_rst_n) begin
       first_frame <= 1'b1;
     end else if (frame_start) begin
       first_frame <= 1'b0;
     end
   end
 
-  assign load_due = frame_start && (reg_commit || first_frame) && core_rst_n;
+  assign load_due = frame_start && (reg_commit || first_frame) && data_rst_n;
 
   assign clock_rose    = core_clk && !clock_last;
   assign shadow_stable = shadow_last == {shadow_width, shadow_height, shadow_gain_min, shadow_gain_max};
@@ -86,7 +93,7 @@ module ife_shadow_props (
     if (steps != 4'd0) begin
 
       // Change only on the edge that ends a start-of-frame cycle
-      if (!(clock_rose && ($past(load_due) || !$past(core_rst_n)))) begin
+      if (!(clock_rose && ($past(load_due) || !$past(data_rst_n)))) begin
         assert (shadow_stable);
       end
 
@@ -104,7 +111,7 @@ module ife_shadow_props (
       end
 
       // Keep every event pulse exactly two cycles long
-      if (edges_out_of_reset == 2'd3 && core_rst_n) begin
+      if (edges_out_of_reset == 2'd3 && data_rst_n) begin
         assert ((~events_before_that & events_before & ~events) == 3'b000);
         assert ((events_before_that & events_before & events) == 3'b000);
       end

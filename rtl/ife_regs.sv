@@ -37,6 +37,15 @@ module ife_regs #(
   input  logic        event_loaded
 );
 
+  logic cfg_data_rst_n;
+
+  // Reset the crossing flops on a clock edge
+  // The synchronized reset falls asynchronously, so this copy makes every
+  // synchronously reset bit see it on the same cfg_clk edge.
+  always_ff @(posedge cfg_clk) begin
+    cfg_data_rst_n <= cfg_rst_n;
+  end
+
   // Responses
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -203,20 +212,20 @@ module ife_regs #(
   // and need a clock edge to take their reset values.
   ife_clock_gate u_size_gate (
     .clk         (cfg_clk),
-    .enable      (size_write | ~cfg_rst_n),
+    .enable      (size_write | ~cfg_data_rst_n),
     .test_enable (scan_en),
     .gated_clk   (size_clk)
   );
 
   ife_clock_gate u_gain_gate (
     .clk         (cfg_clk),
-    .enable      (gain_write | ~cfg_rst_n),
+    .enable      (gain_write | ~cfg_data_rst_n),
     .test_enable (scan_en),
     .gated_clk   (gain_clk)
   );
 
   always_ff @(posedge size_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_data_rst_n) begin
       reg_width  <= WIDTH_RESET;
       reg_height <= HEIGHT_RESET;
     end else begin
@@ -226,7 +235,7 @@ module ife_regs #(
   end
 
   always_ff @(posedge gain_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_data_rst_n) begin
       reg_gain_min <= GAIN_MIN_RESET;
       reg_gain_max <= GAIN_MAX_RESET;
     end else begin
@@ -237,7 +246,7 @@ module ife_regs #(
 
   // Commit bit, a write sets it before a load clears it
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_data_rst_n) begin
       reg_commit <= 1'b0;
     end else begin
       reg_commit <= commit_write | (reg_commit & ~event_loaded);
@@ -250,7 +259,7 @@ module ife_regs #(
   assign irq_enable_next = enable_write ? s_axil_wdata[1:0] : irq_enable;
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_rst_n) begin
+    if (!cfg_data_rst_n) begin
       irq_status  <= 2'b00;
       irq_enable  <= 2'b00;
       frame_count <= 16'd0;

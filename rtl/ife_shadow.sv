@@ -23,6 +23,15 @@ module ife_shadow (
   output logic        event_loaded
 );
 
+  logic core_data_rst_n;
+
+  // Reset the crossing flops on a clock edge
+  // The synchronized reset falls asynchronously, so this copy makes every
+  // synchronously reset bit see it on the same core_clk edge.
+  always_ff @(posedge core_clk) begin
+    core_data_rst_n <= core_rst_n;
+  end
+
   // Reset values, the same as the registers
   localparam logic [10:0] WIDTH_RESET    = 11'd1280;
   localparam logic [10:0] HEIGHT_RESET   = 11'd800;
@@ -41,7 +50,7 @@ module ife_shadow (
   assign load = frame_start & (reg_commit | first_frame);
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_data_rst_n) begin
       first_frame <= 1'b1;
     end else if (frame_start) begin
       first_frame <= 1'b0;
@@ -52,13 +61,13 @@ module ife_shadow (
   // The enable includes the reset because these flops reset synchronously.
   ife_clock_gate u_shadow_gate (
     .clk         (core_clk),
-    .enable      (load | ~core_rst_n),
+    .enable      (load | ~core_data_rst_n),
     .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
 
   always_ff @(posedge shadow_clk) begin
-    if (!core_rst_n) begin
+    if (!core_data_rst_n) begin
       shadow_width    <= WIDTH_RESET;
       shadow_height   <= HEIGHT_RESET;
       shadow_gain_min <= GAIN_MIN_RESET;
@@ -78,7 +87,7 @@ module ife_shadow (
   assign event_start = event_in & ~pulse;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_data_rst_n) begin
       pulse       <= 3'b000;
       pulse_first <= 3'b000;
     end else begin
