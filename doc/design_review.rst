@@ -7,7 +7,7 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below gives the failing case,
 its severity, the fix that the specification now carries, and the test or run
 that covers it. A second set of cases (S1 to S4) came from a later reading of
-the plan, and the architecture change of the coarse levels (A1) got the same
+the plan, and the architecture change of the coarse levels (A1 to A7) got the same
 treatment.
 
 First review
@@ -142,3 +142,75 @@ Second reading
        the constraints add that bound to the uncertainty of every path between
        the two clocks, in both modes.
      - sign-off timing in both modes
+
+Architecture change of the coarse levels
+----------------------------------------
+
+Levels 1 and 2 got a datapath each in place of one shared coarse datapath,
+and every unit now advances on one tick of a common row schedule. The row
+delay D fell from 15 to 13 rows at three levels and from 7 to 5 at two. The
+change was reviewed in the same way, with the schedule worked row by row at
+both ``LEVELS``, at the edges of a 32 x 16 and a 1280-pixel frame, and the
+memory map recounted. The schedule held, and D is the least that the row
+dependencies allow. These faults were found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - A read word is returned for one cycle, three cycles after its request,
+       while the advance enable is known one cycle ahead. A stall that starts
+       in between would drop the word, and the filter would use the previous
+       one.
+     - high
+     - Read data is received in ungated registers, steered by its tag, and
+       moves into the gated datapath only on an advance.
+     - bench runs with back-pressure (``random``, ``backpressure``)
+   * - A2
+     - The luminance and NIR windows keep four rows, so row y is written over
+       row y - 4 while the band of row y - 4 still needs it. A second read
+       would also take the two macros above 85% busy.
+     - medium
+     - Row y - 4 is read once, for the filter and the band together, and its
+       pixels are delayed to the band in flops.
+     - bench run ``workload``
+   * - A3
+     - The shadow load was not tied to the port handshake, and ``COMMIT``
+       clears a cycle or two after the load, so "the same edge" was not one
+       edge.
+     - medium
+     - The load happens on the edge that accepts the start-of-frame beat at the
+       port. ``COMMIT`` clears on the first ``cfg_clk`` edge after it, and the
+       same-edge rules name that edge.
+     - bench runs ``update`` and ``registers``, and the formal proof
+   * - A4
+     - The first frame after an engine reset loads the shadows without
+       ``COMMIT``, so it can see half of an update that is under way.
+     - low
+     - The interface states the case and how to avoid it.
+     - none (documented behaviour)
+   * - A5
+     - The synchronously reset register bits took their reset from a signal
+       that falls asynchronously, so two bits could reset on different edges
+       and a start of frame in between could load a mixed width.
+     - low
+     - A reset copy, one flop on each clock, that moves only on a clock edge.
+     - formal proof of the register file and shadows
+   * - A6
+     - ``s_axis_tready`` is low for fewer than the stated 64 cycles at the end
+       of a row while the input buffer has room.
+     - low
+     - The interface says "up to 64 cycles".
+     - bench run ``workload`` (throughput figure)
+   * - A7
+     - The specification had no schedule, memory map or floorplan yet.
+     - low
+     - The plan carries the sections Pipeline and schedule, Memory map and
+       Floorplan.
+     - none (documentation)
