@@ -185,9 +185,10 @@ dependencies allow. These faults were found:
        clears a cycle or two after the load, so "the same edge" was not one
        edge.
      - medium
-     - The load happens on the edge that accepts the start-of-frame beat at the
-       port. ``COMMIT`` clears on the first ``cfg_clk`` edge after it, and the
-       same-edge rules name that edge.
+     - The load happens on the ``core_clk`` edge after the one that accepts the
+       start-of-frame beat at the port, so a stall never moves it.
+       ``COMMIT`` clears on the first ``cfg_clk`` edge after the load, and the
+       same-edge rules name those edges.
      - bench runs ``update`` and ``registers``, and the formal proof
    * - A4
      - The first frame after an engine reset loads the shadows without

@@ -122,10 +122,11 @@ which it loads only when it accepts a start-of-frame beat while ``COMMIT`` is
 set. That load clears ``COMMIT``, and the loaded values apply to that frame. A
 frame therefore never sees part of an update.
 
-The shadows take the register values as they stand before the ``core_clk`` edge
-that accepts the start-of-frame beat. ``COMMIT`` clears on the first
-``cfg_clk`` edge after that ``core_clk`` edge, and until then a write to a
-shadowed register is still refused.
+The shadows load on the ``core_clk`` edge that follows the edge accepting the
+start-of-frame beat, and take the register values as they stand between those
+two edges. A register write whose handshake is on the accepting edge is
+therefore in the frame. ``COMMIT`` clears on the first ``cfg_clk`` edge after
+the load, and until then a write to a shadowed register is still refused.
 
 While ``COMMIT`` is set, a write to a shadowed register is not performed and is
 answered with ``SLVERR``. This keeps a second update from mixing with a pending
@@ -133,7 +134,7 @@ one. Wait for ``COMMIT`` to read 0 before the next update. Writing 0 to
 ``COMMIT`` has no effect, so a pending load cannot be withdrawn.
 
 The first start-of-frame beat after an engine reset loads the shadows whether or
-not ``COMMIT`` is set, and clears ``COMMIT``. A write whose handshake is on or
+not ``COMMIT`` is set, and clears ``COMMIT``. A write whose handshake is
 after the edge that accepts that beat is not in the frame, and applies only
 after a later commit or engine reset. Because this load does not wait for
 ``COMMIT``, a first frame that starts between two writes of one update sees
