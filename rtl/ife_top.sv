@@ -1,7 +1,7 @@
 // Image fusion engine
 
 module ife_top #(
-  parameter int LEVELS = 3
+  parameter int LEVELS = 2
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,
