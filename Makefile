@@ -27,3 +27,4 @@ test: model-check function formal ci-flow early floorplan-check
 
 -include flow/flow.mk
 -include formal/Makefile
+-include scripts/checks.mk

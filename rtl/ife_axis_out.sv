@@ -68,6 +68,8 @@ module ife_axis_out (
       read_pointer  <= 2'd0;
       output_count  <= 3'd0;
       m_axis_tvalid <= 1'b0;
+      m_axis_tuser  <= 1'b0;
+      m_axis_tlast  <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
@@ -79,14 +81,16 @@ module ife_axis_out (
       if (load) begin
         m_axis_tvalid <= (output_count != 3'd0);
       end
+      if (pop) begin
+        m_axis_tuser <= storage[read_pointer][19];
+        m_axis_tlast <= storage[read_pointer][18];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
       m_axis_tdata <= {6'd0, storage[read_pointer][17:0]};
-      m_axis_tuser <= storage[read_pointer][19];
-      m_axis_tlast <= storage[read_pointer][18];
     end
   end
 

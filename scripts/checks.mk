@@ -1,0 +1,35 @@
+# Project checks
+
+XCHECK_NETLIST ?= build/flow/synth.v
+SCAN_DB ?= build/flow/placed.odb
+UTILIZATION_DB ?= build/ife/final.odb
+UTILIZATION_FROZEN ?= 0
+CLOCK_DB ?= build/ife/final.odb
+CLOCK_SPEF_SLOW ?= build/signoff/ife/parasitics/slow_1p08V_125C.spef
+CLOCK_SPEF_FAST ?= build/signoff/ife/parasitics/fast_1p32V_m40C.spef
+HOLD_DB ?= build/ife_revb/final.odb
+HOLD_BEFORE ?=
+
+.PHONY: checks xcheck scan-shift utilization clock-report hold-share
+
+checks: xcheck scan-shift utilization clock-report hold-share
+
+# Unknown outputs after reset, on the RTL or a netlist
+xcheck:
+	scripts/xcheck $(XCHECK_NETLIST)
+
+# Shift through every chain
+scan-shift:
+	scripts/scan_shift $(SCAN_DB)
+
+# Utilization, judged once the outline is frozen
+utilization:
+	UTILIZATION_FROZEN=$(UTILIZATION_FROZEN) scripts/utilization $(UTILIZATION_DB)
+
+# Insertion, skew, SRAM clock advance and clock slew
+clock-report:
+	scripts/clock_report $(CLOCK_DB) $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
+
+# Hold buffer share of rev B
+hold-share:
+	scripts/hold_share $(HOLD_DB) $(HOLD_BEFORE)

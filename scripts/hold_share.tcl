@@ -1,0 +1,62 @@
+# Hold buffer share
+
+set database $::env(CHECK_DB)
+puts "hold_share: reading $database"
+read_db $database
+set block [ord::get_db_block]
+
+# Read the earlier instance names
+set earlier {}
+if {$::env(CHECK_BEFORE) ne ""} {
+  set file [open $::env(CHECK_BEFORE)]
+  foreach name [split [read $file] "\n"] {
+    dict set earlier $name 1
+  }
+  close $file
+  puts "hold_share: [dict size $earlier] instances in the earlier database"
+}
+
+# Sort the standard cells
+# Without an earlier database, a hold cell is one that carries the prefix of repair_timing -hold. With one, it is
+# any buffer or delay cell that the earlier database does not hold.
+set prefix $::env(CHECK_PREFIX)
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+set hold_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  set name [$inst getName]
+  if {[dict size $earlier]} {
+    set added [expr {![dict exists $earlier $name] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]}]
+  } else {
+    set added [string match $prefix $name]
+  }
+  if {$added} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+    dict incr hold_masters [$master getName]
+  }
+}
+if {$cell_area <= 0} {
+  puts "hold_share: no standard cells in $database"
+  puts "hold_share: FAIL"
+  exit 1
+}
+
+# Report the share
+dict for {master count} $hold_masters {
+  puts "hold_share: $count $master"
+}
+set share [expr {100.0 * $hold_area / $cell_area}]
+set limit $::env(CHECK_LIMIT)
+puts [format "hold_share: %d hold cells, %.0f of %.0f um2 of standard cells, %.2f%% (limit under %.1f%%)" \
+  $hold_cells $hold_area $cell_area $share $limit]
+if {$share >= $limit} {
+  puts "hold_share: FAIL"
+  exit 1
+}
+puts "hold_share: PASS"
