@@ -12,7 +12,8 @@ chroma is scaled by the ratio of output to input luminance.
 The block is ``ife_top``. It runs on ``core_clk`` at 85 MHz in IHP SG13G2, takes
 one pixel per clock in active lines, and holds its line stores in ten
 ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` macros. The parameter ``LEVELS`` sets the
-pyramid depth to 2 or 3.
+pyramid depth to 2 or 3. The block is built with ``LEVELS = 2``, the value
+whose first synthesis came nearer the planned 32,000 cells.
 
 This document is the specification. The reference model in ``model/`` follows
 it bit for bit, and the testbench checks every output pixel against the model.
@@ -176,6 +177,157 @@ both samples of a pair see the same gain:
 
 ``GAIN_MIN`` and ``GAIN_MAX`` come from the ``CHROMA_GAIN`` register. When
 ``GAIN_MIN`` is above ``GAIN_MAX``, ``GAIN_MIN`` applies.
+
+Pipeline and schedule
+---------------------
+
+The whole engine moves on one registered enable, ``advance``. One advance is a
+tick. A tick row is ``T = W + 64`` ticks long, and a frame takes ``H + D`` tick
+rows, with ``D = 13`` at ``LEVELS = 3`` and ``D = 5`` at ``LEVELS = 2``. Tick
+``(x, y)`` with ``x < W`` and ``y < H`` consumes input pixel ``(x, y)``. Every
+other tick needs no input. The sequencer raises ``advance`` for the next cycle
+only when the input buffer will hold the pixel that the tick needs and the
+output buffer has room for one more pixel, and it decides this from registered
+state alone. A stall therefore freezes every datapath flop through its clock
+gate, and nothing is lost or repeated.
+
+The start-of-frame beat starts tick ``(0, 0)``. After the last input beat the
+engine keeps ticking through the ``D`` flush rows until the last output pixel
+has entered the output buffer, then pulses frame done and waits for the next
+start of frame.
+
+Row schedule
+~~~~~~~~~~~~
+
+Each stage works on one row in each tick row, in tick order. The table gives
+the row that each stage handles in tick row ``y``. A stage whose row falls
+outside its image is skipped. ``k`` is a level-1 row and ``m`` a level-2 row.
+
+=====================================  ===========================  ============================
+Stage                                  ``LEVELS = 3``               ``LEVELS = 2``
+=====================================  ===========================  ============================
+Input to the Y, N and Y, C stores      row ``y``                    row ``y``
+``G1Y``, ``G1N`` (REDUCE)              ``k = (y - 2) / 2``, y even  same
+``w0`` (weight unit)                   row ``y - 1``                row ``y - 1``
+``Wg1`` (REDUCE of ``w0``)             ``k = (y - 3) / 2``, y odd   same
+``L0``, ``B0``                         row ``y - 4``                row ``y - 4``
+``G2Y``, ``G2N``                       ``m = (y - 6) / 4``          none
+``Wg2``, ``B2 = R2``                   ``m = (y - 7) / 4``          none
+``L1``, ``B1``                         ``k = (y - 10) / 2``         none
+``R1``                                 ``k = (y - 11) / 2``         ``k = (y - 3) / 2`` (top)
+``F``, chroma, output                  row ``y - 13``               row ``y - 5``
+=====================================  ===========================  ============================
+
+Every entry meets the two dependency rules: REDUCE to coarse row ``i`` needs
+fine rows up to ``2i + 2``, and EXPAND to fine row ``r`` needs coarse rows up to
+``floor(r / 2) + 1``. The newest row of each window is taken live from the stage
+that produces it in the same tick row, and the older rows are read from the
+stores. Note that for an odd row ``r = y - 4`` the EXPAND of ``G1`` reads all of
+its coarse rows from the store, and the mirror at the bottom edge can select
+row ``k - 1``, so three ``G1`` rows are read in those tick rows.
+
+Horizontal lag
+~~~~~~~~~~~~~~
+
+Level-0 column ``x`` of a row is handled at tick ``x + s``, level-1 column ``j``
+at ``2j + s`` and level-2 column ``i`` at ``4i + s``, where ``s`` is the stage
+start below. Each start follows from the one before it and the lookahead of
+its filter (REDUCE needs two fine columns ahead, EXPAND one coarse column).
+
+============================  ===============  ===============
+Value, first column valid     ``LEVELS = 3``   ``LEVELS = 2``
+============================  ===============  ===============
+Window rows                   1                1
+``G1``                        8                8
+``w0``                        18               18
+``EXPAND(G1)``, ``L0``        14, 15           14, 15
+``B0``                        18               18
+``Wg1``                       26               26
+``G2``                        18
+``EXPAND(G2)``, ``L1``        26, 27
+``B1``                        30
+``Wg2``                       36
+``R2``                        39
+``EXPAND(R2)``                47
+``R1``                        48               29
+``EXPAND(R1)``                54               35
+``F``                         55               36
+Output buffer                 69               50
+============================  ===============  ===============
+
+The horizontal lag ``h`` of the output is therefore 69 ticks at ``LEVELS = 3``
+and 50 at ``LEVELS = 2``. Every stage start is below 96, the shortest tick row
+(``W = 32``), so each stage opens its row inside the tick row that it belongs
+to. The last columns of a row spill at most ``h - 64`` ticks into the next tick
+row, which is why the delay stores keep one spare slot.
+
+Store reads are fetched 24 ticks ahead of their first pixel, so a reader whose
+stage starts before tick 24 fetches during the padding of the previous tick
+row. A second row counter runs 24 ticks ahead of the main one for this purpose.
+
+Latency and blanking
+~~~~~~~~~~~~~~~~~~~~
+
+Output pixel ``(x, r)`` enters the output buffer at tick ``x + h`` of tick row
+``r + D``. When the source delivers a line every ``L >= T`` cycles, tick rows
+follow the input, so without back-pressure the latency is ``D L + h`` plus three
+cycles of buffer and port registers. At ``LEVELS = 3`` that is ``13 L + 72``,
+within the required ``20 L + 40`` for every line period.
+
+A source that leaves at least 64 idle cycles between rows is never stalled in
+active lines. After a frame's last beat the flush takes ``D T + h`` cycles, so a
+vertical blanking of ``D + 1`` rows of ``T`` cycles is never stalled at the next
+start of frame.
+
+Memory map
+----------
+
+Each store is a circular buffer of row slots. The slot of a row is its index
+modulo the slot count, and only whole words are written. Macros that are always
+accessed together share one port controller and one address, each taking its
+64-bit share of the word. Slots are sized for ``W = 1280``.
+
+======================  ====================  ================  =====  =========  ==================
+Macros                  Store                 Pixel             Word   Per row    Slots (3 / 2)
+======================  ====================  ================  =====  =========  ==================
+M0, M1                  level-0 window        ``Y``, ``N``      6      214        5 / 5
+M2                      ``w0`` rows           8 b               8      160        5 / 5
+M3, M4                  ``B0`` delay          12 b              10     128        11 / 3
+M3, M4                  ``R1`` rows           14 b              9      72         4 / 4
+M3, M4                  ``G2Y``, ``G2N``      12 b + 12 b       5      64         4 / none
+M5, M6, M7              ``Y``, ``C`` delay    10 b + 8 b        10     128        15 / 7
+M8, M9                  ``G1Y``, ``G1N``      12 b + 12 b       5      128        5 / 4
+M8, M9                  ``Wg1`` rows          10 b              12     54         5 / none
+M8, M9                  ``R2`` rows           12 b              10     32         4 / none
+M8, M9                  ``B1`` delay          13 b              9      72         2 / none
+======================  ====================  ================  =====  =========  ==================
+
+The words used in each macro are 1,070 (M0, M1), 800 (M2), 1,952 (M3, M4),
+1,920 (M5 to M7) and 1,182 (M8, M9) at ``LEVELS = 3``, and 1,070, 800, 672, 896
+and 512 at ``LEVELS = 2``, of 2,048. Every macro holds a share at both values.
+
+Each port controller grants one request a tick, writers first and then readers
+in a fixed order. A writer holds one full word while the next fills. A reader
+keeps up to three words (two for level 1 and level 2) fetched ahead of its
+consumer, and a returned word is steered to it by the read tag. The testbench
+stops on a reader that runs dry or on a read that returns to an unknown tag.
+
+The table gives the busy share of each macro, the accesses in the busiest tick
+row over ``T = 1344`` ticks at ``W = 1280``.
+
+==============  =========================  ===============  ===============
+Macros          Busiest tick row           ``LEVELS = 3``   ``LEVELS = 2``
+==============  =========================  ===============  ===============
+M0, M1          every row                  79.6 %           79.6 %
+M2              odd rows                   71.4 %           71.4 %
+M3, M4          ``y`` a multiple of 2      44.0 %           35.1 %
+M5, M6, M7      every row                  19.0 %           19.0 %
+M8, M9          ``y = 4m + 2``             66.5 %           38.1 %
+==============  =========================  ===============  ===============
+
+Memory contents are never reset. A reader fetches only rows that were written
+in the current frame, and the mirrored taps at the right edge never select the
+unused lanes of a row's last word.
 
 Clocking
 --------
