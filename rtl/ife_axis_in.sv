@@ -14,12 +14,12 @@ module ife_axis_in (
   input  logic        input_pop,
   output logic        frame_start,
   output logic        frame_error,
-  output logic [2:0]  input_count,
+  output logic [3:0]  input_count,
   output logic        input_push,
   output logic [27:0] head
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
 
   typedef enum logic [1:0] {
     WAIT  = 2'd0,
@@ -42,8 +42,8 @@ module ife_axis_in (
   logic              last_beat;
   logic              error_now;
   logic [DEPTH-1:0][27:0] storage;
-  logic [1:0]        write_pointer;
-  logic [1:0]        read_pointer;
+  logic [2:0]        write_pointer;
+  logic [2:0]        read_pointer;
   logic [3:0]        count_next;
   logic              space;
   logic              final_next;
@@ -113,6 +113,8 @@ module ife_axis_in (
   end
 
   // Keep room for every beat that may still be in flight
+  // Eight entries cover the start of a frame, where the first beats arrive
+  // while the sequencer is still warming up.
   assign count_next = 4'(input_count) + 4'(input_push) - 4'(input_pop);
   assign space      = (count_next + 4'(s_axis_tready) + 4'd1) <= 4'(DEPTH);
   assign final_next = (row_next == height - 11'd1) & (column_next == width - 11'd1);
@@ -132,21 +134,21 @@ module ife_axis_in (
       frame_error   <= 1'b0;
       column        <= 11'd0;
       row           <= 11'd0;
-      input_count   <= 3'd0;
-      write_pointer <= 2'd0;
-      read_pointer  <= 2'd0;
+      input_count   <= 4'd0;
+      write_pointer <= 3'd0;
+      read_pointer  <= 3'd0;
     end else begin
       state         <= state_next;
       s_axis_tready <= ready_next;
       frame_error   <= error_now;
       column        <= column_next;
       row           <= row_next;
-      input_count   <= 3'(count_next);
+      input_count   <= count_next;
       if (input_push) begin
-        write_pointer <= write_pointer + 2'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (input_pop) begin
-        read_pointer <= read_pointer + 2'd1;
+        read_pointer <= read_pointer + 3'd1;
       end
     end
   end

@@ -259,7 +259,7 @@ module ife_regs #(
   assign irq_enable_next = enable_write ? s_axil_wdata[1:0] : irq_enable;
 
   always_ff @(posedge cfg_clk) begin
-    if (!cfg_data_rst_n) begin
+    if (!cfg_rst_n) begin
       irq_status  <= 2'b00;
       irq_enable  <= 2'b00;
       frame_count <= 16'd0;

@@ -8,7 +8,7 @@ module ife_sequencer #(
   input  logic [10:0] width,
   input  logic [10:0] height,
   input  logic        frame_start,
-  input  logic [2:0]  input_count,
+  input  logic [3:0]  input_count,
   input  logic        input_push,
   input  logic [2:0]  output_count,
   input  logic        output_pixel,

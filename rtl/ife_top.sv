@@ -64,7 +64,7 @@ module ife_top #(
   logic        frame_start;
   logic        frame_error;
   logic        frame_done;
-  logic [2:0]  input_count;
+  logic [3:0]  input_count;
   logic        input_push;
   logic        input_pop;
   logic [27:0] head;
