@@ -5,26 +5,30 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ife.toml
 
-.PHONY: all test model model-check function early signoff formal clean
+.PHONY: all test model model-check function xcheck-netlist
 
-all: signoff
+all: test
 
-# reference model and test cases
+# Reference model and test cases
 model:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/test_model.py
 
-# regenerate the cases and compare them with the committed ones
+# Regenerate the cases and compare them with the committed ones
 model-check: model
 	git diff --exit-code --stat -- tests/cases
 
-# function checks on the RTL
+# Function checks on the RTL, mutants included
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
 
-# checks of every landing
-test: model-check function formal ci-flow early floorplan-check
+# Four-state simulation on the synthesized netlist
+xcheck-netlist: flow-synth
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_BUILD)/synth.v
 
--include flow/flow.mk
--include formal/Makefile
--include scripts/checks.mk
+# Checks of every landing
+test: model-check function formal ci-flow xcheck-netlist
+
+include flow/flow.mk
+include formal/Makefile
+include scripts/checks.mk

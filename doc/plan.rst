@@ -387,3 +387,50 @@ held off, so shift never writes a macro.
 Gated groups are each pyramid level's datapath, the weight unit, the chroma
 stage, the pack and capture registers of the line stores, and the register
 file's write groups.
+
+Floorplan
+---------
+
+The data flows from west to east, and the floorplan follows it. Two rows of
+five macros lie flush with the north and south core edges, with their pin edges
+facing a central band in which all logic is placed:
+
+.. code-block:: none
+
+                       north: no pins
+     +--------+--------+--------+--------+--------+
+     | M0 y0  | M2 w0  | M3 b0a | M5 d0  | M6 d1  |   R0, pins face south
+     +--------+--------+--------+--------+--------+
+   W   input, level-0 windows,   coarse level,      E
+   video in  weights, blend      reconstruction,    video out
+                                 chroma, output
+     +--------+--------+    +--------+--------+--------+
+     | M1 n0  | M8 l1y |    | M9 l1n | M4 b0b | M7 d2  |   MX, pins face north
+     +--------+--------+----+--------+--------+--------+
+           south: registers, clocks, resets, irq and scan in an 80 um channel
+
+Neighbouring macros stand about 10 um apart. The gaps, the strips at the row
+ends, the channel and one halo into the band are blocked for placement. Video
+input pins lie on the west edge, video output pins on the east edge, and every
+other pin in the south channel, whose mouth holds the register file.
+
+Utilization is the standard-cell area plus the macro area, over the core area,
+as the placement figures count it. The macro rows set the width (4,050 um),
+and the height follows from the placed cell area at 56%. The first placement
+of the RTL at ``LEVELS = 2`` had 1.566 mm2 of cells, which sets the core at
+4,050 x 2,861 um (11.59 mm2, 1.42:1) with a band of 1,608 um. The outline is
+fixed at RTL freeze from the measured cell area in the same way. The physical
+flow guide derives every size, pin place and strap.
+
+Signals use Metal1 to Metal5, and over the macros only Metal5 is free. The grid
+is Metal1 rails, Metal5 straps across the band and across each macro's Metal4
+supply pins, and TopMetal1 straps over the whole core, which are the block's
+supply pins. TopMetal2 is left to the SoC.
+
+``core_clk`` enters in the south channel and its tree is rooted in the middle
+of the band. The SRAM clock pins hang on their own branch, split close to the
+macros, which reaches them about 1.0 ns before the registers at the slow
+corner. The advance pays the read path (about 9.5 ns of clock-to-output with
+the derate) and meets the macros' address and data hold (about 1.0 ns at the
+slow corner) without delay chains, while their setup keeps about 9 ns. The
+pack registers sit at the pins so that the data edges stay sharp.

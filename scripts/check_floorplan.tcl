@@ -67,7 +67,9 @@ foreach inst $macros {
     lappend illegal [$inst getName]
   }
   foreach other $macros {
-    if {$other ne $inst && [$box overlaps [$other getBBox]]} {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+        && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
       lappend illegal "[$inst getName] overlaps [$other getName]"
     }
   }
@@ -110,14 +112,14 @@ foreach row {north south} names [list $north_row $south_row] orientation {R0 MX}
 set south_insts [lmap name $south_row {$block findInst [lindex [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "*.${name}.*"] 0]}]
 set channel_x0 [microns [[[lindex $south_insts 1] getBBox] xMax]]
 set channel_x1 [microns [[[lindex $south_insts 2] getBBox] xMin]]
-check [expr {abs($channel_x1 - $channel_x0 - $channel_width) < 1.0}] \
-  "pin channel from x $channel_x0 to $channel_x1 um ([expr {$channel_x1 - $channel_x0}] um, settings $channel_width)"
+set channel [format %.2f [expr {$channel_x1 - $channel_x0}]]
+check [expr {abs($channel - $channel_width) < 1.0}] "pin channel from x $channel_x0 to $channel_x1 um ($channel um, settings $channel_width)"
 foreach names [list $north_row $south_row] {
   for {set i 1} {$i < [llength $names]} {incr i} {
     if {$names eq $south_row && $i == 2} continue
     set west [$block findInst [lindex [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "*.[lindex $names [expr {$i - 1}]].*"] 0]]
     set east [$block findInst [lindex [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "*.[lindex $names $i].*"] 0]]
-    set gap [expr {[microns [[$east getBBox] xMin]] - [microns [[$west getBBox] xMax]]}]
+    set gap [format %.2f [expr {[microns [[$east getBBox] xMin]] - [microns [[$west getBBox] xMax]]}]]
     check [expr {abs($gap - $macro_gap) < 1.0}] "gap of $gap um between [lindex $names [expr {$i - 1}]] and [lindex $names $i]"
   }
 }
@@ -193,42 +195,53 @@ check [expr {$high_shapes == 0 && [llength $supply_pins] > 0 && [lsort -unique $
   "supply pins on [lsort -unique $supply_pins] ([llength $supply_pins] shapes), $high_shapes supply shapes on TopMetal2"
 
 # Scan chains
+# Follow a scan net through the buffers that placement added, to the next scan input, latch or scan output
+proc scan_successor {net lockup_latch} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD"} {
+        return [list flop $inst]
+      } elseif {$pin eq "D" && $master eq $lockup_latch} {
+        return [list latch $inst]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [list none {}]
+}
+
 set chain_lengths {}
 set on_chain 0
 set latches 0
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
-  set visited {}
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $lockup_latch)} {
-        set next [[$inst findITerm Q] getNet]
-        if {$pin eq "SCD"} {
-          incr length
-        } else {
-          incr latches
-        }
-        break
-      }
-    }
-    if {$next eq "NULL" || [dict exists $visited [$next getName]]} {
-      set end $net
+  while 1 {
+    lassign [scan_successor $net $lockup_latch] kind inst
+    if {$kind eq "flop"} {
+      incr length
+    } elseif {$kind eq "latch"} {
+      incr latches
+    } else {
       break
     }
-    dict set visited [$next getName] 1
-    set net $next
+    set net [[$inst findITerm Q] getNet]
+    if {$length > [llength $cells]} break
   }
-  set ends_at_port 0
-  foreach bterm [$end getBTerms] {
-    if {[string match "scan_out*" [$bterm getName]]} {
-      set ends_at_port 1
-    }
-  }
-  lappend chain_lengths [expr {$ends_at_port ? $length : -1}]
+  lappend chain_lengths [expr {$kind eq "port" ? $length : -1}]
   incr on_chain $length
 }
 set scan_flops [llength [lsearch -all [lmap inst $cells {string match sg13g2_sdf* [[$inst getMaster] getName]}] 1]]

@@ -33,3 +33,8 @@ clock-report:
 # Hold buffer share of rev B
 hold-share:
 	scripts/hold_share $(HOLD_DB) $(HOLD_BEFORE)
+
+# Layout picture for the README
+.PHONY: picture
+picture:
+	scripts/layout_picture $(UTILIZATION_DB) runs/layout.png

@@ -1,0 +1,26 @@
+# Constraint check of one mode
+
+source flow/settings.tcl
+source flow/load.tcl
+set mode $::env(FLOW_MODE)
+read_db $build/placed.odb
+read_constraints constraints/ife_$mode.sdc
+
+# Look for unconstrained endpoints, unclocked registers, loops and outputs without a delay
+puts "check: $mode mode"
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks -no_output_delay
+set findings [utl::teeStringEnd]
+
+# Look for inputs without a delay
+# The asynchronous resets are bounded by set_max_delay in functional mode and need no input delay there.
+utl::teeStringBegin
+check_setup -verbose -no_input_delay
+set missing [lrange [split [string trim [utl::teeStringEnd]] "\n"] 1 end]
+set bounded [expr {$mode eq "func" ? [lmap port [get_ports *_rst_n] {get_full_name $port}] : {}}]
+set unbounded [lmap port $missing {expr {[string trim $port] in $bounded ? [continue] : [string trim $port]}}]
+
+if {[string trim $findings] ne "" || [llength $unbounded]} {
+  error "$mode mode: check_setup found the items above [join $unbounded]"
+}
+puts "check: $mode mode is fully constrained"
