@@ -1,0 +1,100 @@
+# Image fusion engine (ife_top)
+
+`ife_top` fuses the visible luminance and the NIR image of an RGB-IR camera
+into one luminance image by Laplacian-pyramid exposure fusion, and scales the
+visible chroma to match. It takes AXI4-Stream video at one pixel per clock,
+has AXI4-Lite registers with a frame-done interrupt, and is built in IHP
+SG13G2 at 85 MHz with ten 2048 x 64 SRAM macros. The block is implemented
+flat, with `LEVELS = 2`.
+
+![Placed layout](runs/layout.png)
+
+The picture shows the placed design (commit 0ce641a): the two macro rows at
+the north and south edges, and the logic in the band between them.
+
+**The block is not signed off.** The design is placed and its constraints pass
+early sign-off. Clock tree, routing, GDS and the full sign-off run have not
+been made yet.
+
+## Targets
+
+| Target | Required | Measured | Run |
+| --- | --- | --- | --- |
+| Throughput | 1 pixel per clock in active lines | 1.0000 | bench `workload`, 0ce641a |
+| Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | bench `workload`, 0ce641a |
+| Output pixels | bit-exact with the model | all runs pass | bench, 11 runs, 0ce641a |
+| core_clk setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.090 ns at placement, ideal clocks | `place-2` |
+| Hold, 40 ps uncertainty (rev A), slow and fast corners | >= 0 | -0.671 ns at SRAM inputs, ideal clocks (no tree yet) | `place-2` |
+| Maximum transition (rev A) | 1.2 ns | 1.30 ns on two nets at placement | `place-2` |
+| Utilization (cells and macros over core) | 56% | 55.9% at placement | `place-2` |
+| Outline | about 1.5:1 | 4,050 x 2,861 um core, 1.42:1 | `place-2` |
+| Pin edges | video in west, video out east, rest south | met | floorplan check, `place-2` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | floorplan check, `place-2` |
+| Scan | 8 chains within one flop | 8 chains of 1,710 or 1,711 flops, one lockup latch | floorplan check, `place-2` |
+| Static IR drop | 3% per rail | not measured | |
+| Rev B: hold uncertainty 60 ps, 0.75 ns transition, hold cells under 8% | | not started | |
+| Cells | about 32,000 | 67,752 logic cells after synthesis | `synth-l2` |
+
+The run names refer to `runs/runs.csv`, and each run that decided something
+has a record in `runs/`.
+
+## Closed and open
+
+Closed: the specification and reference model, the RTL at full size (ten
+macros, 1280-pixel lines, `LEVELS = 2`), the testbench with eleven runs and
+mutants, the proofs of the register commit rules, the constraints of both
+modes, and the flow through placement on the designed floorplan.
+
+Open:
+
+- The cell count is 2.1 times the planned 32,000 cells. Most of the
+  difference is flip-flops (13,682 against about 9,000), in the line stores'
+  prefetch words and the level-0 pixel delays.
+- At `LEVELS = 3` the netlist has 105,727 logic cells, more than sign-off
+  allows, so the block is built with two levels.
+- Clock tree with the SRAM branch, routing, GDS, the full sign-off run, RTL
+  freeze, and the rev B ECO.
+
+## Using the repository
+
+The checks of every landing:
+
+    make -j3 test
+
+This regenerates the test cases and compares them with the committed ones,
+runs `signoff` on the design description, the testbench and its mutants, runs
+the formal proofs, takes the design through synthesis and placement with the
+floorplan check and early sign-off, and runs the four-state simulation on the
+netlist. It takes about 25 minutes.
+
+Other targets: `make model` (reference model and cases), `make formal`,
+`make flow-place`, `make flow-timing`, `make xcheck`, `make scan-shift`,
+`make utilization`, `make picture`.
+
+### Tools
+
+| Tool | Use |
+| --- | --- |
+| `signoff` | the project's sign-off: only SIGNOFF PASS is signed off |
+| OpenROAD and OpenROAD-flow-scripts | synthesis settings, floorplan, placement |
+| Yosys with slang, SymbiYosys | synthesis and the formal proofs |
+| Verilator 5, Icarus Verilog 13 | testbench, four-state and scan simulations |
+| KLayout with its Python module | layout picture |
+| Python 3 with NumPy | reference model |
+| IHP SG13G2 kit in `$PDK_ROOT` | cells and SRAM macros |
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/` | self-checking testbench |
+| `model/` | bit-exact reference model and the generator of the test cases |
+| `tests/` | test cases, four-state and scan benches |
+| `formal/` | proofs of the register commit rules |
+| `constraints/` | SDC of each mode |
+| `flow/` | synthesis settings and the physical flow stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, design review, physical flow, integration notes |
+| `runs/` | run table, run records and the layout picture |
