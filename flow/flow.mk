@@ -7,7 +7,8 @@ FLOW_LEVELS ?= 2
 FLOW_THREADS := 6
 FLOW_RTL := $(wildcard $(FLOW_RTL_DIR)/*.sv)
 
-FLOW_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Keep the synthesis make serial: under make -j its two synthesis targets each start Yosys on the same files.
+FLOW_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
 	FLOW_PROJECT=$(FLOW_PROJECT) FLOW_RTL_DIR=$(FLOW_RTL_DIR) FLOW_LEVELS=$(FLOW_LEVELS) \
 	NUM_CORES=$(FLOW_THREADS)
