@@ -65,7 +65,7 @@ This regenerates the test cases and compares them with the committed ones,
 runs `signoff` on the design description, the testbench and its mutants, runs
 the formal proofs, takes the design through synthesis and placement with the
 floorplan check and early sign-off, and runs the four-state simulation on the
-netlist. It takes about 25 minutes.
+netlist. From a clean checkout it took 20 minutes on 15 cores.
 
 Other targets: `make model` (reference model and cases), `make formal`,
 `make flow-place`, `make flow-timing`, `make xcheck`, `make scan-shift`,
