@@ -18,9 +18,9 @@ model:
 model-check: model
 	git diff --exit-code --stat -- tests/cases
 
-# Function checks on the RTL, mutants included
+# Function checks on the RTL, coverage and mutants included
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Four-state simulation on the synthesized netlist
 xcheck-netlist: flow-synth
