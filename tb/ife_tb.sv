@@ -528,7 +528,6 @@ module ife_tb;
   longint max_latency = 0;
   longint last_output_cycle = 0;
   bit check_row_delay = 0;
-  int row_delay_errors = 0;
   bit out_stalled = 0;
   logic [23:0] held_data = '0;
   logic held_user = 1'b0;
@@ -681,7 +680,7 @@ module ife_tb;
     end
   endtask
 
-  // Stream frames, committing each frame's settings while the one before it runs
+  // Stream frames with settings committed a frame ahead
   task automatic stream_frames(input int frames[$], input int blanking, input bit commit_mid_frame);
     int started;
     int gap;
@@ -760,7 +759,6 @@ module ife_tb;
     if (check_row_delay && x == 0 && y + engine_delay + 1 < height) begin
       if (input_row_start.size() <= y + engine_delay ||
           (input_row_start.size() > y + engine_delay + 1 && core_cycle >= input_row_start[y + engine_delay + 1])) begin
-        row_delay_errors = row_delay_errors + 1;
         report_error($sformatf("frame %s output row %0d does not leave during input row %0d",
                                frame_name[out_frame], y, y + engine_delay));
       end
@@ -1178,7 +1176,7 @@ module ife_tb;
     load_case("workload", first, count);
     for (int i = 0; i < count; i++) frames.push_back(first + i);
 
-    // R1: full 1280-pixel lines at the minimum blanking
+    // R1, A6: full 1280-pixel lines at the minimum blanking
     ready_mode = READY_ALWAYS;
     strict_source = 1;
     row_gap = ROW_BLANK;
@@ -1258,7 +1256,7 @@ module ife_tb;
     int frames[$];
     load_case("random", first, count);
 
-    // Long stretches of back-pressure
+    // A1: long stretches of back-pressure
     ready_mode = READY_STRETCHES;
     frames.push_back(first);
     if (count > 1) frames.push_back(first + 1);
@@ -1615,7 +1613,7 @@ module ife_tb;
     check_register(ADDR_IRQ_ENABLE, 32'h0, "second write after a held response");
     note("write channel order checked");
 
-    // COMMIT written on the clearing edge
+    // S1, A3: COMMIT written on the clearing edge
 
     // COMMIT clears on the first cfg edge after the load, which follows the
     // accepting edge, so the bench can place a COMMIT write's handshake on
@@ -1777,7 +1775,7 @@ module ife_tb;
       read_register(ADDR_FRAME_COUNT, count_before);
       read_register(ADDR_IRQ_STATUS, status_before);
 
-      // Keep the reset ahead of the frame's end, which is about D rows after its last beat
+      // Pick a point well ahead of the frame's end
       point = random_range(200, (frame_height[small_frame] + engine_delay / 2) * (frame_width[small_frame] + ROW_BLANK));
       note($sformatf("core reset %0d cycles after the start beat, then %s", point, frame_name[other]));
       started = frames_started;
@@ -2026,7 +2024,7 @@ module ife_tb;
     load_case("small", small_frame, small_count);
     ready_mode = READY_ALWAYS;
 
-    // R2, R9, R10: point features, NIR edges within a pair, flat and clipped areas, and Y equal to N
+    // R2, R9, R10: features and identity frames
     stream_frames(frames, -1, 0);
     check_no_frame_error("features");
 
