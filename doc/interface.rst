@@ -30,7 +30,7 @@ Port               Dir    Clock      Function
 ``scan_en``        in     core_clk   scan shift enable, 0 in functional mode
 ``test_mode``      in     core_clk   test mode, 0 in functional mode
 ``scan_in[7:0]``   in     core_clk   scan chain inputs
-``scan_out[7:0]``  out    core_clk   scan chain outputs, low in functional mode
+``scan_out[7:0]``  out    core_clk   scan chain outputs, not specified in functional mode
 =================  =====  =========  ==============================================
 
 Video input
@@ -223,8 +223,9 @@ after the port is released.
 Reset              Effect
 =================  ======================================================================
 ``core_rst_n``     Any frame in progress is abandoned, and its output is not completed.
-                   ``s_axis_tready`` and ``m_axis_tvalid`` are low while the reset is in
-                   effect and for two cycles after its release. Registers keep their values,
+                   ``s_axis_tready`` and ``m_axis_tvalid`` are low while the port is low
+                   and up to the third ``core_clk`` rising edge after the port rises.
+                   Registers keep their values,
                    and the shadows return to the register reset values. The engine then
                    waits for a start-of-frame beat, which loads the shadows.
 ``cfg_rst_n``      Every register returns to its reset value. ``s_axil_awready``,
