@@ -37,4 +37,4 @@ hold-share:
 # Layout picture for the README
 .PHONY: picture
 picture:
-	scripts/layout_picture $(UTILIZATION_DB) runs/layout.png
+	scripts/layout_picture build/flow/final.gds runs/layout.png

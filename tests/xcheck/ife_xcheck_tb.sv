@@ -69,6 +69,8 @@ module ife_xcheck_tb;
   end
 
   // Watch the control outputs of each domain once its reset has ended
+  // scan_out is left out: once the chains are stitched it shows the last flop
+  // of each chain, whose value in functional mode is not specified.
   int core_checks = 0;
   int cfg_checks = 0;
   int unknowns = 0;
@@ -84,13 +86,12 @@ module ife_xcheck_tb;
       seen_unknown[1] |= (^m_axis_tvalid) === 1'bx;
       seen_unknown[2] |= (^m_axis_tuser) === 1'bx;
       seen_unknown[3] |= (^m_axis_tlast) === 1'bx;
-      seen_unknown[4] |= (^scan_out) === 1'bx;
-      if ((^{s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast, scan_out}) === 1'bx) begin
+      if ((^{s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast}) === 1'bx) begin
         unknowns++;
         last_unknown = $realtime;
         if (unknowns <= 10) begin
-          $display("xcheck: FAIL at %0.3f ns: s_axis_tready %b m_axis_tvalid %b m_axis_tuser %b m_axis_tlast %b scan_out %b",
-                   $realtime, s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast, scan_out);
+          $display("xcheck: FAIL at %0.3f ns: s_axis_tready %b m_axis_tvalid %b m_axis_tuser %b m_axis_tlast %b",
+                   $realtime, s_axis_tready, m_axis_tvalid, m_axis_tuser, m_axis_tlast);
         end
       end
     end
