@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ife.toml
 
-.PHONY: all test model model-check function xcheck-netlist
+.PHONY: all test model model-check function xcheck-netlist signoff
 
 all: test
 
@@ -29,6 +29,10 @@ xcheck-netlist: flow-synth
 # Checks of every landing
 test: model-check function formal ci-flow xcheck-netlist
 
+# Rebuild to GDS and run the full sign-off, outside CI
+signoff: signoff-flow
+
 include flow/flow.mk
 include formal/Makefile
 include scripts/checks.mk
+include flow/handoff.mk

@@ -22,6 +22,14 @@ Target                 Writes                          Stage
 ``flow-stitch``        ``stitched.odb``                eight scan chains
 ``flow-place``         ``placed.odb``                  repair and legalization
 ``flow-timing``        ``reports/placed_*.rpt``        timing at both corners
+``flow-cts``           ``cts.odb``                     clock trees, SRAM branch,
+                                                       timing repair
+``flow-grt``           ``grt.odb``                     global route, repair,
+                                                       antennas
+``flow-route``         ``final.odb``, ``final.def``,   detailed route, fill
+                       ``final.v``
+``flow-gds``           ``final.gds``                   KLayout stream-out
+``power-sources``      ``signoff/ife.sources.toml``    IR drop feed points
 ``check-modes``                                        ``check_setup`` in each mode
 ``floorplan-check``                                    floorplan and scan targets
 ``early``                                              ``signoff run --early`` on
@@ -29,7 +37,7 @@ Target                 Writes                          Stage
 ``ci-flow``                                            all of the above
 =====================  ==============================  ==========================
 
-Every stage uses six threads, so two runs of the same inputs give the same
+Every stage uses eight threads, so two runs of the same inputs give the same
 database. Logs are written to ``build/flow/logs/``. ``FLOW_RTL_DIR`` and
 ``FLOW_LEVELS`` select the sources and the pyramid depth.
 
@@ -109,18 +117,17 @@ Power grid
 Layer        Width       Pitch      Use
 ===========  ==========  =========  ============================================
 Metal1       0.44 um     3.78 um    rails of the rows
-Metal5       2.0 um      83.16 um   across the band, each over a rail of its
-                                    own net (VDD and VSS 11 rows apart)
 Metal5       2.0 um      20.0 um    across each macro, over its Metal4 pins
 TopMetal1    6.0 um      90.0 um    over the whole core, the block's supply pins
 ===========  ==========  =========  ============================================
 
-A Metal5 strap next to a rail of the other net blocks that rail's via stack
-to TopMetal1, so the band straps lie exactly over a rail of their own net. The
-rails reach TopMetal1 through via stacks two cuts wide, which leaves most of
-Metal2 to Metal4 under the straps to signals. ``VDD!`` of a macro covers only
-the 38.8 um next to its pin edge, so the macro straps are 20 um apart to cross
-it in either orientation. Nothing is drawn on TopMetal2.
+The rails reach TopMetal1 through via stacks two cuts wide under every strap,
+which leaves most of Metal2 to Metal4 under the straps to signals. The band
+has no Metal5 straps. A Metal5 strap over a rail of its own net is joined to
+it along its whole length, and that wall of via stacks leaves no Metal2 to
+Metal4 track for a signal that crosses it (see the run records). ``VDD!`` of a
+macro covers only the 38.8 um next to its pin edge, so the macro straps are
+20 um apart to cross it in either orientation. Nothing is drawn on TopMetal2.
 
 The drop is sized for the worst feed. The block draws about 130 mA, so each
 TopMetal1 strap carries about 3 mA. At 0.021 ohm per square, a 6 um strap over
@@ -139,6 +146,74 @@ strips of 20 um from south to north. The ``cfg_clk`` flops lead the chain whose
 slice holds their mean position, followed by one ``sg13g2_dllrq_1`` lockup
 latch on ``cfg_clk``, so that chain crosses between the clock trees once. No
 chain ends on the first stage of a synchronizer.
+
+Clock trees
+-----------
+
+``core_clk`` enters in the pin channel, and a ``sg13g2_buf_16`` in the middle
+of the band roots its tree. ``cfg_clk`` is rooted at the centre of its 91
+registers, at the mouth of the channel. The tree builder clusters at most 8
+sinks and puts a buffer at least every 200 um, since the kit's fanout limit of
+8 binds the clock nets too. Any tree buffer that still drives more than 8
+sinks gets copies on the same input net. The mean latency of ``core_clk`` is
+about 3.7 ns at the slow corner, and buffers ahead of the ``cfg_clk`` root
+bring that tree to the same mean, so that paths between the two clocks need
+little hold repair.
+
+The macros' clock pins are taken off ``core_clk`` before the trees are built,
+and each is then driven by a branch of its own: a chain of ``sg13g2_buf_8``
+at most 400 um apart from a net of the ungated ``core_clk`` tree. The branch
+reaches the macro 1.15 ns before the earlier of two means, that of the
+registers that drive the macro's inputs and that of all ``core_clk``
+registers, within 0.06 ns, with wires estimated from placement. Buffers are
+added at the macro end until it does. Routed wires take 0.02 to 0.16 ns off
+that figure, which leaves 0.94 to 1.11 ns at global route.
+The advance pays the read path and the macros' address and data hold without
+delay cells at their inputs. The branch leaves the tree where the arrival is
+early enough, which is 500 to 2,300 um from the macros because such nets lie
+near the root, so about 2 ns of clock path is derated against the registers.
+
+The constraints are then read again with the tree built, so that every port
+delay counts from the registers' mean arrival, and setup and hold are repaired
+with both corners loaded. Hold is repaired with a margin of 0.06 ns, which
+leaves room for the larger hold uncertainty of rev B. ``reports/cts_sram_hold_*``
+list the hold at every SRAM input pin, and the log gives each macro's advance
+at both corners.
+
+Routing
+-------
+
+Signals are routed on Metal2 to Metal5, with Metal1 for pin access. The global
+router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in
+reserve, since the detailed router runs much faster when the lower layers are
+not filled. After global routing the design is repaired once more with the
+global-route parasitics, slew and capacitance with a margin of 20%, and
+antennas are repaired with ``sg13g2_antennanp`` diodes. The detailed router then routes every net, antennas that its wires
+make are repaired in up to three more rounds, and the rows are filled with
+``sg13g2_fill_*`` cells. Decap cells are not used, because beside routed
+Metal1 they break the spacing rule M1.b.
+
+The GDS is streamed by KLayout from ``final.def`` with the platform's layer
+map, the cell GDS of the kit and the macro's GDS from ``sg13g2_sram``. The
+LEF files are named with their whole paths, because a technology file that
+looks for them next to the DEF drops every via it cannot find with only a
+warning. The stream stops when a cell has no layout, when no via is found or
+when a DEF pin has no label.
+
+Sign-off
+--------
+
+``make signoff`` removes ``build/flow``, builds the design to GDS and runs
+``signoff run signoff/ife.toml`` with every check, followed by the project's
+own checks on the final database: ``xcheck`` on ``final.v``, ``scan-shift``,
+``utilization``, ``clock-report`` with the sign-off parasitics and
+``hold-share``. It fails when any of them fails. Power comes from the
+testbench's ``workload`` run. For the static drop, the supplies are fed where
+the SoC's TopMetal2 straps would cross the block's TopMetal1 straps:
+``flow/power_sources.tcl`` takes a TopMetal2 pitch of 75.6 um (the platform's),
+with VDD and VSS alternating and the first VDD strap at 13.6 um, and writes the
+crossing points into ``signoff/ife.sources.toml``. Run ``make power-sources``
+again when the grid changes, and commit its output.
 
 Constraints
 -----------

@@ -423,9 +423,9 @@ fixed at RTL freeze from the measured cell area in the same way. The physical
 flow guide derives every size, pin place and strap.
 
 Signals use Metal1 to Metal5, and over the macros only Metal5 is free. The grid
-is Metal1 rails, Metal5 straps across the band and across each macro's Metal4
-supply pins, and TopMetal1 straps over the whole core, which are the block's
-supply pins. TopMetal2 is left to the SoC.
+is Metal1 rails, Metal5 straps across each macro's Metal4 supply pins, and
+TopMetal1 straps over the whole core, which are the block's supply pins. The
+band has no Metal5 straps, so that signals cross it on Metal2 to Metal4. TopMetal2 is left to the SoC.
 
 ``core_clk`` enters in the south channel and its tree is rooted in the middle
 of the band. The SRAM clock pins hang on their own branch, split close to the

@@ -4,7 +4,7 @@ FLOW_PROJECT := $(CURDIR)
 FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
 FLOW_RTL_DIR ?= $(FLOW_PROJECT)/rtl
 FLOW_LEVELS ?= 2
-FLOW_THREADS := 6
+FLOW_THREADS := 8
 FLOW_RTL := $(wildcard $(FLOW_RTL_DIR)/*.sv)
 
 # Keep the synthesis make serial: under make -j its two synthesis targets each start Yosys on the same files.
@@ -17,6 +17,7 @@ FLOW_OPENROAD := $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl constraints/ife_func.sdc
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-grid flow-global flow-stitch flow-place flow-timing
+.PHONY: flow-cts flow-grt flow-route flow-gds power-sources
 .PHONY: ci-flow check-modes floorplan-check early clean-flow
 
 flow-synth: $(FLOW_BUILD)/synth.v
@@ -27,6 +28,10 @@ flow-global: $(FLOW_BUILD)/global.odb
 flow-stitch: $(FLOW_BUILD)/stitched.odb
 flow-place: $(FLOW_BUILD)/placed.odb
 flow-timing: $(FLOW_BUILD)/reports/placed_timing.rpt
+flow-cts: $(FLOW_BUILD)/cts.odb
+flow-grt: $(FLOW_BUILD)/grt.odb
+flow-route: $(FLOW_BUILD)/final.odb
+flow-gds: $(FLOW_BUILD)/final.gds
 
 # Synthesis
 $(FLOW_BUILD)/synth.v: $(FLOW_RTL) flow/config.mk constraints/ife_func.sdc
@@ -65,6 +70,27 @@ $(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/stitched.odb flow/detail_place.tcl $(FLO
 $(FLOW_BUILD)/reports/placed_timing.rpt: $(FLOW_BUILD)/placed.odb flow/report_timing.tcl $(FLOW_SETTINGS)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/report_timing.log flow/report_timing.tcl
 
+# Clock tree
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/clock_tree.log flow/clock_tree.tcl
+
+# Global route
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/global_route.log flow/global_route.tcl
+
+# Detailed route and fill
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/detail_route.tcl
+
+# GDS
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py
+	cd $(FLOW_PROJECT) && klayout -zz -rd in_def=$(FLOW_BUILD)/final.def -rd out_gds=$@ -r flow/stream_gds.py \
+		2>&1 | tee $(FLOW_BUILD)/logs/stream_gds.log; test $${PIPESTATUS[0]} = 0 || { rm -f $@; false; }
+
+# IR drop feed points for sign-off, written into signoff/ife.sources.toml
+power-sources: $(FLOW_BUILD)/grid.odb
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/power_sources.log flow/power_sources.tcl
+
 # Constraints of both modes on the placed design
 check-modes: $(FLOW_BUILD)/placed.odb
 	$(FLOW_ENV) FLOW_MODE=func openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/logs/check_func.log flow/check_mode.tcl
@@ -78,8 +104,27 @@ floorplan-check: $(FLOW_BUILD)/placed.odb
 early: $(FLOW_BUILD)/placed.odb
 	signoff run signoff/ife.toml --early $(FLOW_BUILD)/placed.odb
 
+# Full sign-off from a clean build
+# Every check runs even when an earlier one fails, and the target fails at the end if any did.
+SIGNOFF_OUT := build/signoff/ife
+.PHONY: signoff-flow
+signoff-flow:
+	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) build/checks
+	$(MAKE) flow-gds
+	failed=""; \
+	signoff run signoff/ife.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_BUILD)/final.v || failed="$$failed xcheck"; \
+	$(MAKE) scan-shift SCAN_DB=$(FLOW_BUILD)/final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) utilization UTILIZATION_DB=$(FLOW_BUILD)/final.odb || failed="$$failed utilization"; \
+	$(MAKE) clock-report CLOCK_DB=$(FLOW_BUILD)/final.odb \
+		CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || failed="$$failed clock-report"; \
+	$(MAKE) hold-share HOLD_DB=$(FLOW_BUILD)/final.odb || failed="$$failed hold-share"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
+
 # Continuous integration
-# Each step runs six threads, so they run one after the other even under make -j.
+# Each step runs eight threads, so they run one after the other even under make -j.
 .NOTPARALLEL: ci-flow
 ci-flow: check-modes floorplan-check early
 

@@ -15,15 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # Metal1 rails reach TopMetal1 through via stacks two cuts wide, to leave Metal2 to Metal4 free under the straps.
+# The band has no Metal5 straps, since a strap joined to the rail under it along its whole length walls off
+# Metal2 to Metal4 for every signal that crosses it.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $band_strap_width -pitch $band_strap_pitch \
-  -spacing [expr {$band_strap_pitch / 2 - $band_strap_width}] -offset $band_strap_offset -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
   -spacing [expr {$top_strap_pitch / 2 - $top_strap_width}] -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
-add_pdn_connect -grid core -layers {Metal1 Metal5}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid
 # Metal5 straps cross the macro's Metal4 supply pins. VDD! only reaches 38.8 um in from the pin edge, so the

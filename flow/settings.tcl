@@ -30,19 +30,22 @@ set channel_pin_margin 5.04
 # Power grid
 # TopMetal1 straps are the block's supply pins. Each carries about 3 mA, so at 6 um wide and 90 um apart a strap
 # fed at one end only drops under 15 mV, against 36 mV allowed on each rail.
-# Metal5 straps in the band lie right over a rail of their own net, 11 rows apart, since a TopVia1 stack on a
-# rail next to a strap of the other net has no room.
 set rail_width 0.44
 set top_strap_width 6.0
 set top_strap_pitch 90.0
-set band_strap_width 2.0
-set band_strap_pitch 83.16
-set band_strap_offset 10.34
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 
+# Feed points
+# The SoC's TopMetal2 straps run across the block at the platform's pitch, VDD and VSS alternating, and feed the
+# TopMetal1 straps where they cross them.
+set soc_strap_pitch 75.6
+set soc_strap_offset 13.6
+
 # Placement
-set place_density 0.62
+# The cells fill about a quarter of the band. At a density of 0.62 they gathered in a few dense islands, and at
+# 0.40 they spread over the middle of the band, with setup 0.74 ns better at global route.
+set place_density 0.40
 set routing_adjustment 0.30
 set signal_layers Metal2-Metal5
 
@@ -53,3 +56,35 @@ set lockup_latch sg13g2_dllrq_1
 # Floorplan check
 set utilization_target 56.0
 set utilization_tolerance 3.0
+
+# Repair
+# The kit's own flow keeps these out of synthesis and repair.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set fanout_limit 8
+set hold_margin 0.06
+set repair_margin 20
+
+# Clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set cfg_delay_buffer sg13g2_buf_4
+set cfg_stage_delay 0.125
+
+# SRAM clock branch
+# The target is 0.15 ns above the plan's 1.0 ns. Routed wires take 0.02 to 0.16 ns off the advance that the clock
+# tree stage sees with estimated wires, and the clock report allows 0.9 to 1.2 ns. A branch buffer every 400 um
+# at most is estimated at 0.15 ns when the tap is chosen.
+set sram_advance 1.15
+set sram_advance_tolerance 0.06
+set sram_branch_buffer sg13g2_buf_8
+set sram_branch_span 400
+set sram_stage_delay 0.15
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

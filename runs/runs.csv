@@ -5,3 +5,13 @@ place-p1,none,global placement,1.622,0.000,,0.10,,922075,placeholder top before 
 place-p2,none,detailed placement,1.612,0.000,-0.675,0.10,,1022119,placeholder top; repair and legalization fixed
 place-1,17546f6,detailed placement,1.090,0.000,-0.671,0.099,,1565566,LEVELS=2; ideal clocks; utilization 61.5%
 place-2,0ce641a,detailed placement,1.090,0.000,-0.671,0.099,,1566451,LEVELS=2; ideal clocks; core 4050 x 2861; utilization 55.9%
+grt-t62,72bc6dd,trial global route,0.801,0.000,,45487,,1566451,density 0.62 with Metal5 band straps; overflow in the strap rows; ideal clocks
+grt-t40,72bc6dd,trial global route,1.545,0.000,,47360,,1565461,density 0.40 with Metal5 band straps; ideal clocks
+place-3,72bc6dd,detailed placement,1.567,0.000,,,,1565461,density 0.40; no band straps; WNS from global placement; ideal clocks
+cts-1,72bc6dd,clock tree,1.323,0.000,0.040,,,1712460,SRAM advance target 1.0 on input registers; 729 hold buffers
+cts-2,72bc6dd,clock tree,1.327,0.000,0.040,,,1712779,target 1.05 on the earlier mean; 737 hold buffers
+grt-1,72bc6dd,global route,1.305,0.000,0.060,0,,1715479,from cts-2; SRAM advance fell to 0.826 ns at d1
+cts-3,72bc6dd,clock tree,1.338,0.000,0.040,,,1712946,target 1.15; 740 hold buffers; SRAM hold +0.244 ns slow
+grt-2,72bc6dd,global route,1.307,0.000,0.060,0,,1715575,from cts-3; SRAM advance 0.935 to 1.114 ns; 280 antennas repaired
+route-1,72bc6dd,detailed route,,,,0,0,1715815,from grt-2; 0 router markers; 18 antenna nets repaired in two rounds; 306 diodes
+signoff-1,72bc6dd,sign-off,,,-0.048,0,,1715815,first full run on grt-2 routed; 29 slew pins over 1.2 ns; IR 0.14%; LVS pass; DRC not finished

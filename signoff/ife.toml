@@ -1,4 +1,4 @@
-include = "signoff/ife.limits.toml"
+include = ["signoff/ife.limits.toml", "signoff/ife.sources.toml"]
 design = "design.json"
 patience = 4
 
