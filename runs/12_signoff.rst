@@ -68,9 +68,11 @@ listed under ``[[allow]]``. ``rtl`` finds the synthesized netlist, and so the
 final one, different from the RTL in 218 registers. ``equiv`` proves the final
 netlist equal to the synthesized one, and synthesis from the current RTL gives
 the same netlist again, so the difference lies before the layout. Its cause
-has not been found. ``xcheck`` fails on ``scan_out``, which the interface
-leaves unspecified in functional mode.
+has not been found. ``xcheck`` failed on ``scan_out``, which the interface
+leaves unspecified in functional mode. The check then left ``scan_out`` out
+and passed on the same routed netlist.
 
-Not run or not finished: DRC was still running after an hour (see
-``signoff/pending``), and the clock report waits for the end of the run. The
+Not run or not finished: DRC was still running after an hour and the run
+ended there without a verdict (see ``signoff/pending``), so the clock report,
+which follows it, was not run either. The
 run was not recorded (``--record``), so ``record`` fails.

@@ -7,14 +7,15 @@ has AXI4-Lite registers with a frame-done interrupt, and is built in IHP
 SG13G2 at 85 MHz with ten 2048 x 64 SRAM macros. The block is implemented
 flat, with `LEVELS = 2`.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed design (commit 0ce641a): the two macro rows at
-the north and south edges, and the logic in the band between them.
+The picture shows the routed GDS of run `route-1` (flow of commit d09c862):
+the two macro rows at the north and south edges, the logic in the band between
+them, and the TopMetal1 supply straps over the whole core.
 
-**The block is not signed off.** The design is placed and its constraints pass
-early sign-off. Clock tree, routing, GDS and the full sign-off run have not
-been made yet.
+**The block is not signed off.** The design is routed to GDS, and the first
+full sign-off run (`runs/12_signoff.rst`) has open items in structure,
+slew, hold and the match with the RTL, which stand in `signoff/pending`.
 
 ## Targets
 
@@ -23,16 +24,21 @@ been made yet.
 | Throughput | 1 pixel per clock in active lines | 1.0000 | bench `workload`, 0ce641a |
 | Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | bench `workload`, 0ce641a |
 | Output pixels | bit-exact with the model | all runs pass | bench, 11 runs, 0ce641a |
-| core_clk setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.090 ns at placement, ideal clocks | `place-2` |
-| Hold, 40 ps uncertainty (rev A), slow and fast corners | >= 0 | -0.671 ns at SRAM inputs, ideal clocks (no tree yet) | `place-2` |
-| Maximum transition (rev A) | 1.2 ns | 1.30 ns on two nets at placement | `place-2` |
-| Utilization (cells and macros over core) | 56% | 55.9% at placement | `place-2` |
+| core_clk setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | met at sign-off; +1.307 ns at global route | `signoff-1`, `grt-2` |
+| Hold, 40 ps uncertainty (rev A), slow and fast corners | >= 0 | -0.048 ns on 7 endpoints at the fast corner, -0.0015 ns on one at the slow corner | `signoff-1` |
+| SRAM clock advance (slow corner) | about 1.0 ns | 0.935 to 1.114 ns at global route | `grt-2` |
+| Maximum transition (rev A) | 1.2 ns | 1.341 ns, 29 pins over | `signoff-1` |
+| Utilization (cells and macros over core) | 56% | 57.2% routed, fill left out | `signoff-1` |
 | Outline | about 1.5:1 | 4,050 x 2,861 um core, 1.42:1 | `place-2` |
 | Pin edges | video in west, video out east, rest south | met | floorplan check, `place-2` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | floorplan check, `place-2` |
 | Scan | 8 chains within one flop | 8 chains of 1,710 or 1,711 flops, one lockup latch | floorplan check, `place-2` |
-| Static IR drop | 3% per rail | not measured | |
+| Static IR drop | 3% per rail | 0.14% (VDD), 0.13% (VSS), fed where TopMetal2 straps at 75.6 um cross | `signoff-1` |
 | Rev B: hold uncertainty 60 ps, 0.75 ns transition, hold cells under 8% | | not started | |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff-1` |
+| Mutants | 26 of 30, 14 of 20 in control logic | met, one survivor (see below) | `signoff-1` |
+| DRC | no marker | main, well and four extra decks clean; two extra decks did not finish | `signoff-1` |
+| LVS | clean | clean | `signoff-1` |
 | Cells | about 32,000 | 67,752 logic cells after synthesis | `synth-l2` |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -52,8 +58,17 @@ Open:
   prefetch words and the level-0 pixel delays.
 - At `LEVELS = 3` the netlist has 105,727 logic cells, more than sign-off
   allows, so the block is built with two levels.
-- Clock tree with the SRAM branch, routing, GDS, the full sign-off run, RTL
-  freeze, and the rev B ECO.
+- The items in `signoff/pending`: structure entries for the lockup latch and
+  the constant and unread ports that the interface fixes, 29 pins over the
+  1.2 ns slew limit, hold at 8 endpoints (worst -0.048 ns), the match of the
+  synthesized netlist with the RTL, and DRC, whose two longest decks did not
+  finish in the run.
+- One mutant survives (`ife_port.sv`, reader 2 of the M2 port stuck out of the
+  valid logic). Read from the RTL, readers 2 to 4 of that port always ask
+  together, so the mutant looks unobservable; this was reasoned, not proved,
+  and no test catches it.
+- The sign-off run was made on the routed build, not by `make signoff` from a
+  clean checkout. RTL freeze and the rev B ECO are still to come.
 
 ## Using the repository
 
@@ -62,14 +77,21 @@ The checks of every landing:
     make -j3 test
 
 This regenerates the test cases and compares them with the committed ones,
-runs `signoff` on the design description, the testbench and its mutants, runs
+runs `signoff` on the design description, the testbench, its coverage and
+its mutants, runs
 the formal proofs, takes the design through synthesis and placement with the
 floorplan check and early sign-off, and runs the four-state simulation on the
 netlist. From a clean checkout it took 20 minutes on 15 cores.
 
 Other targets: `make model` (reference model and cases), `make formal`,
-`make flow-place`, `make flow-timing`, `make xcheck`, `make scan-shift`,
-`make utilization`, `make picture`.
+`make flow-place`, `make flow-timing`, `make flow-cts`, `make flow-grt`,
+`make flow-route`, `make flow-gds`, `make xcheck`, `make scan-shift`,
+`make utilization`, `make picture`, `make handoff` (after `make signoff`: LEF,
+netlist, SPEF, SDC, GDS and a timing model of each corner).
+
+`make signoff` rebuilds the block from a clean build folder to GDS and runs the
+full sign-off and the project's own checks. It takes about two hours and runs
+outside CI.
 
 ### Tools
 
