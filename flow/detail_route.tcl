@@ -26,17 +26,6 @@ check_antennas -report_file $reports/route_antennas.rpt
 write_db $build/route.odb
 puts "route: wrote $build/route.odb"
 
-# Fill the rows
-# Plain fill only, since decap cells break Metal1 spacing (M1.b) beside the routed wires.
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-puts "route: wrote $build/final.odb, final.def and final.v"
-
 # Report
 report_design_area
 set markers 0

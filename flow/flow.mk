@@ -17,7 +17,7 @@ FLOW_OPENROAD := $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl constraints/ife_func.sdc
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-grid flow-global flow-stitch flow-place flow-timing
-.PHONY: flow-cts flow-grt flow-route flow-gds power-sources
+.PHONY: flow-cts flow-grt flow-route flow-repair flow-gds power-sources
 .PHONY: ci-flow check-modes floorplan-check early clean-flow
 
 flow-synth: $(FLOW_BUILD)/synth.v
@@ -30,7 +30,8 @@ flow-place: $(FLOW_BUILD)/placed.odb
 flow-timing: $(FLOW_BUILD)/reports/placed_timing.rpt
 flow-cts: $(FLOW_BUILD)/cts.odb
 flow-grt: $(FLOW_BUILD)/grt.odb
-flow-route: $(FLOW_BUILD)/final.odb
+flow-route: $(FLOW_BUILD)/route.odb
+flow-repair: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 
 # Synthesis
@@ -78,9 +79,13 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/report_
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/global_route.log flow/global_route.tcl
 
-# Detailed route and fill
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
+# Detailed route
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/detail_route.tcl
+
+# Repair on extracted wires, and fill
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/route_repair.tcl flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route_repair.log flow/route_repair.tcl
 
 # GDS
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py
@@ -104,15 +109,17 @@ floorplan-check: $(FLOW_BUILD)/placed.odb
 early: $(FLOW_BUILD)/placed.odb
 	signoff run signoff/ife.toml --early $(FLOW_BUILD)/placed.odb
 
-# Full sign-off from a clean build
-# Every check runs even when an earlier one fails, and the target fails at the end if any did.
+# Full sign-off
+# Every check runs even when an earlier one fails, and the target fails at the end if any did. The flow stages
+# rebuild only what changed, so a release run starts from a clean checkout. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/ife
+SIGNOFF_ARGS ?=
 .PHONY: signoff-flow
 signoff-flow:
-	rm -rf $(FLOW_BUILD) $(SIGNOFF_OUT) build/checks
 	$(MAKE) flow-gds
 	failed=""; \
-	signoff run signoff/ife.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run signoff/ife.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_BUILD)/final.v || failed="$$failed xcheck"; \
 	$(MAKE) scan-shift SCAN_DB=$(FLOW_BUILD)/final.odb || failed="$$failed scan-shift"; \
 	$(MAKE) utilization UTILIZATION_DB=$(FLOW_BUILD)/final.odb || failed="$$failed utilization"; \

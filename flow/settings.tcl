@@ -4,16 +4,16 @@ set build $::env(FLOW_BUILD)
 set sram RM_IHPSG13_1P_2048x64_c2_bm_bist
 
 # Floorplan
-# The south row sets the width: five macros of 784.48 um, three gaps and the pin channel, with a strip of about
-# 9 um at each end. The height is 757 rows, two macro rows of 626.7 um and a band of 1608.06 um between them,
-# so that the placed cells (1.566 mm2) and the macros (4.916 mm2) fill 56% of the core.
-set core_width 4050.24
-set core_height 2861.46
+# The outline is set at RTL freeze from the routed cell area of run route-1 (1.716 mm2 of cells and 4.916 mm2
+# of macros), at 56% utilization and 1.5:1. That is a core of 11.84 mm2, 743 rows high. Both macro rows are
+# centered, and the south row has the pin channel after its second macro.
+set core_width 4216.80
+set core_height 2808.54
 set core_margin_x 4.80
 set core_margin_y 3.78
 set macro_gap 10.08
 set channel_width 80.16
-set south_start 8.64
+set south_start 91.68
 set macro_halo 7.56
 set north_row {u_mem_y0 u_mem_w0 u_mem_b0a u_mem_d0 u_mem_d1}
 set south_row {u_mem_n0 u_mem_l1y u_mem_l1n u_mem_b0b u_mem_d2}
@@ -88,3 +88,10 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Repair after routing
+# The kit's extraction rules are used, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
+# fast one for the maximum and minimum RC corners. Small margins remain for the new wires of the repair cells.
+set route_repair_margin 10
+set route_hold_margin 0.04
+set extraction_scale {slow 1.12 fast 0.88}

@@ -3,7 +3,7 @@
 XCHECK_NETLIST ?= build/flow/synth.v
 SCAN_DB ?= build/flow/placed.odb
 UTILIZATION_DB ?= build/ife/final.odb
-UTILIZATION_FROZEN ?= 0
+UTILIZATION_FROZEN ?= 1
 CLOCK_DB ?= build/ife/final.odb
 CLOCK_SPEF_SLOW ?= build/signoff/ife/parasitics/slow_1p08V_125C.spef
 CLOCK_SPEF_FAST ?= build/signoff/ife/parasitics/fast_1p32V_m40C.spef
@@ -22,7 +22,7 @@ xcheck:
 scan-shift:
 	scripts/scan_shift $(SCAN_DB)
 
-# Utilization, judged once the outline is frozen
+# Utilization of the frozen outline
 utilization:
 	UTILIZATION_FROZEN=$(UTILIZATION_FROZEN) scripts/utilization $(UTILIZATION_DB)
 

@@ -52,3 +52,41 @@ reason = "scan chains are stitched by placement; the RTL ties scan_out low"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Scan lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where the one scan chain that crosses from the core_clk tree to the cfg_clk tree changes clock; it holds the last core_clk bit for half a cycle, and RESET_B is tied high"
+
+# Outputs fixed by the interface
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[18]", "m_axis_tdata[19]", "m_axis_tdata[20]", "m_axis_tdata[21]", "m_axis_tdata[22]", "m_axis_tdata[23]"]
+reason = "the output pixel uses bits 17:0, and bits 23:18 of the 24-bit beat are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so the low response bit is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_rdata[16]", "s_axil_rdata[17]", "s_axil_rdata[29]", "s_axil_rdata[30]", "s_axil_rdata[31]"]
+reason = "no register has a set bit there: HEIGHT is stored as a multiple of 4 in bits 26:16, INFO reads 0x1FE0 in bits 31:16, and bits 31:29 are unused"
+
+# Inputs ignored by the interface
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are word aligned and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "only field bits are stored: HEIGHT is rounded down to a multiple of 4 from bits 26:16, and no register has a field above bit 26"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "the input pixel uses bits 27:0 of the 32-bit beat"
