@@ -118,12 +118,44 @@ puts "route repair: $changed cells added or resized, $unrouted nets to route aga
 global_route -end_incremental -congestion_report_file $reports/route_repair_congestion.rpt
 
 # Route the changed nets
+# The router cannot read back some of its own jogs onto the off-grid SRAM pins (DRT-1010). Those nets lose
+# their wires and are routed again.
+proc route_changed {} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::reports/route_repair_drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline -line {DRT-1010.* on net (\S+)$} $log] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      error $message
+    }
+    puts "route repair: [llength $names] nets with unreadable wires are routed again"
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "net $name of DRT-1010 not found"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  error "detailed routing failed after three attempts"
+}
 puts "route repair: detailed routing"
-detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+route_changed
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
   puts "route repair: antenna repair, round $round"
   repair_antennas $antenna_cell
-  detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+  route_changed
 }
 check_antennas -report_file $reports/route_antennas.rpt
 check_placement -verbose
