@@ -17,7 +17,7 @@ FLOW_OPENROAD := $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl constraints/ife_func.sdc
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-grid flow-global flow-stitch flow-place flow-timing
-.PHONY: flow-cts flow-grt flow-route flow-repair flow-gds power-sources
+.PHONY: flow-cts flow-grt flow-route flow-fill flow-gds power-sources
 .PHONY: ci-flow check-modes floorplan-check early clean-flow
 
 flow-synth: $(FLOW_BUILD)/synth.v
@@ -31,7 +31,7 @@ flow-timing: $(FLOW_BUILD)/reports/placed_timing.rpt
 flow-cts: $(FLOW_BUILD)/cts.odb
 flow-grt: $(FLOW_BUILD)/grt.odb
 flow-route: $(FLOW_BUILD)/route.odb
-flow-repair: $(FLOW_BUILD)/final.odb
+flow-fill: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 
 # Synthesis
@@ -83,9 +83,9 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/report_s
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/detail_route.tcl
 
-# Repair on extracted wires, and fill
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/route_repair.tcl flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
-	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/route_repair.log flow/route_repair.tcl
+# Fill
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/fill.tcl $(FLOW_SETTINGS)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/fill.log flow/fill.tcl
 
 # GDS
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py

@@ -88,10 +88,3 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# Repair after routing
-# The kit's extraction rules are used, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
-# fast one for the maximum and minimum RC corners. Small margins remain for the new wires of the repair cells.
-set route_repair_margin 10
-set route_hold_margin 0.04
-set extraction_scale {slow 1.12 fast 0.88}
