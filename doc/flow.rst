@@ -26,7 +26,8 @@ Target                 Writes                          Stage
                                                        timing repair
 ``flow-grt``           ``grt.odb``                     global route, repair,
                                                        antennas
-``flow-route``         ``final.odb``, ``final.def``,   detailed route, fill
+``flow-route``         ``route.odb``                   detailed route, antennas
+``flow-fill``          ``final.odb``, ``final.def``,   fill
                        ``final.v``
 ``flow-gds``           ``final.gds``                   KLayout stream-out
 ``power-sources``      ``signoff/ife.sources.toml``    IR drop feed points
@@ -59,32 +60,32 @@ The outline follows the macros. Each ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` is
 =====================  ===========  =============================================
 Size                   Value        Derivation
 =====================  ===========  =============================================
-Core width             4050.24 um   south row: 5 x 784.48 + 3 x 10.08 + 80.16,
-                                    with strips of 8.64 and 8.80 um, 8438 sites
-Core height            2861.46 um   757 rows of 3.78 um
-Band                   1608.06 um   2861.46 - 2 x 626.7
-Placement band         1592.94 um   band less one halo of 7.56 um on each side
-Core area              11.59 mm2
+Measured cell area     1.716 mm2    routed standard cells of run ``route-1``,
+                                    fill left out
 Macro area             4.916 mm2    ten macros
-Cell area at 56%       1.574 mm2    0.56 x 11.59 - 4.916
-Die                    4059.84 x    core with 4.80 um (10 tracks) at the sides
-                       2869.02 um   and 3.78 um (one row) at the top and bottom
+Core area              11.84 mm2    (1.716 + 4.916) / 0.56
+Core height            2808.54 um   sqrt(11.84 mm2 / 1.5), rounded to 743 rows
+                                    of 3.78 um
+Core width             4216.80 um   11.84 mm2 / 2808.54 um, 8785 sites of 0.48 um
+Band                   1555.14 um   2808.54 - 2 x 626.7
+Placement band         1540.02 um   band less one halo of 7.56 um on each side
+Die                    4226.40 x    core with 4.80 um (10 tracks) at the sides
+                       2816.10 um   and 3.78 um (one row) at the top and bottom
+Die area               11.90 mm2
 =====================  ===========  =============================================
 
-The height comes from the placed cell area. The plan's first outline of 4,050 x
-2,600 um assumed about 1 mm2 of cells. The first placement of the RTL at
-``LEVELS = 2`` had 1.566 mm2 and filled 61.5% of that core, so the height was
-raised to ``(4.916 mm2 + 1.566 mm2) / 0.56 / 4050.24 um``, rounded up to whole
-rows, which gives 1.42:1. Since the macro rows set the width, only the height
-moves. The outline is fixed at RTL freeze from the measured cell area in the
-same way.
+The outline was fixed at RTL freeze from the routed cell area at 56%
+utilization and 1.5:1. The first outline of 4,050 x 2,861 um (1.42:1) had its
+width set by the south row and its height by the placed cell area, and routed
+at 57.2%.
 
 The north row (R0, pins facing south) holds ``u_mem_y0``, ``u_mem_w0``,
 ``u_mem_b0a``, ``u_mem_d0`` and ``u_mem_d1`` from west to east, 10.08 um
-apart and centred, which leaves strips of 43.76 um at the ends. The south row
+apart and centred, which leaves strips of 127.04 um at the ends. The south row
 (MX, pins facing north) holds ``u_mem_n0`` and ``u_mem_l1y``, the pin channel
-of 80.16 um, and then ``u_mem_l1n``, ``u_mem_b0b`` and ``u_mem_d2``, each row
-flush with its core edge. One hard placement blockage covers each macro row and
+of 80.16 um, and then ``u_mem_l1n``, ``u_mem_b0b`` and ``u_mem_d2``, with
+strips of 91.68 and 92.32 um at the ends. Each row is flush with its core
+edge. One hard placement blockage covers each macro row and
 reaches one halo (7.56 um, two rows) into the band. It covers the gaps, the
 end strips, the channel and the halos. Rows exist only in the band, and IHP
 needs no well taps.
@@ -131,7 +132,7 @@ macro covers only the 38.8 um next to its pin edge, so the macro straps are
 
 The drop is sized for the worst feed. The block draws about 130 mA, so each
 TopMetal1 strap carries about 3 mA. At 0.021 ohm per square, a 6 um strap over
-the 2861 um core has 10.0 ohm, and fed from one end only it drops about 15 mV,
+the 2809 um core has 9.8 ohm, and fed from one end only it drops about 15 mV,
 against the 3% (36 mV) that each rail may lose. The rails between two straps
 drop well under 1 mV.
 
@@ -188,10 +189,18 @@ router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in
 reserve, since the detailed router runs much faster when the lower layers are
 not filled. After global routing the design is repaired once more with the
 global-route parasitics, slew and capacitance with a margin of 20%, and
-antennas are repaired with ``sg13g2_antennanp`` diodes. The detailed router then routes every net, antennas that its wires
-make are repaired in up to three more rounds, and the rows are filled with
-``sg13g2_fill_*`` cells. Decap cells are not used, because beside routed
-Metal1 they break the spacing rule M1.b.
+antennas are repaired with ``sg13g2_antennanp`` diodes. The detailed router then routes every net, and antennas that its wires make
+are repaired in up to three more rounds.
+
+The rows are then filled with ``sg13g2_fill_*`` cells in a stage of its own.
+Decap cells are not used, because beside routed Metal1 they break the spacing
+rule M1.b.
+
+Hold and slew are not repaired on extracted wires, because the detailed
+router cannot read its own wires back in a new session. About 70 nets that end
+on SRAM pins, which lie off the track grid, carry jogs that it rejects as
+non-orthogonal (DRT-1010), and rerouting those nets drew the same jogs again.
+An ECO on the routed database therefore cannot reroute yet.
 
 The GDS is streamed by KLayout from ``final.def`` with the platform's layer
 map, the cell GDS of the kit and the macro's GDS from ``sg13g2_sram``. The
@@ -203,11 +212,13 @@ when a DEF pin has no label.
 Sign-off
 --------
 
-``make signoff`` removes ``build/flow``, builds the design to GDS and runs
-``signoff run signoff/ife.toml`` with every check, followed by the project's
+``make signoff`` builds the design to GDS, remaking only the stages whose
+inputs changed, and runs ``signoff run signoff/ife.toml`` with every check, followed by the project's
 own checks on the final database: ``xcheck`` on ``final.v``, ``scan-shift``,
 ``utilization``, ``clock-report`` with the sign-off parasitics and
-``hold-share``. It fails when any of them fails. Power comes from the
+``hold-share``. It fails when any of them fails. A release run starts from a
+clean checkout, and ``make signoff SIGNOFF_ARGS=--record`` renews
+``runs/signoff.csv``. Power comes from the
 testbench's ``workload`` run. For the static drop, the supplies are fed where
 the SoC's TopMetal2 straps would cross the block's TopMetal1 straps:
 ``flow/power_sources.tcl`` takes a TopMetal2 pitch of 75.6 um (the platform's),

@@ -15,6 +15,10 @@ one pixel per clock in active lines, and holds its line stores in ten
 pyramid depth to 2 or 3. The block is built with ``LEVELS = 2``, the value
 whose first synthesis came nearer the planned 32,000 cells.
 
+The RTL is frozen at commit 17546f6, the last change to ``rtl/``, and the
+outline below was fixed from it. A later change to the RTL needs a reason from
+a report, a review or a failing test, and names it in its commit.
+
 This document is the specification. The reference model in ``model/`` follows
 it bit for bit, and the testbench checks every output pixel against the model.
 
@@ -415,12 +419,19 @@ input pins lie on the west edge, video output pins on the east edge, and every
 other pin in the south channel, whose mouth holds the register file.
 
 Utilization is the standard-cell area plus the macro area, over the core area,
-as the placement figures count it. The macro rows set the width (4,050 um),
-and the height follows from the placed cell area at 56%. The first placement
-of the RTL at ``LEVELS = 2`` had 1.566 mm2 of cells, which sets the core at
-4,050 x 2,861 um (11.59 mm2, 1.42:1) with a band of 1,608 um. The outline is
-fixed at RTL freeze from the measured cell area in the same way. The physical
-flow guide derives every size, pin place and strap.
+as the placement figures count it. The outline is fixed at RTL freeze from
+the routed cell area at 56% and 1.5:1.
+
+==========  ===================  ===================  ==========
+Outline     Width                Height               Area
+==========  ===================  ===================  ==========
+Core        4,216.80 um          2,808.54 um          11.84 mm2
+Die         4,226.40 um          2,816.10 um          11.90 mm2
+==========  ===================  ===================  ==========
+
+The routed design of the frozen RTL had 1.716 mm2 of standard cells and
+4.916 mm2 of macros, and the band between the macro rows is 1,555 um high. The
+physical flow guide derives every size, pin place and strap.
 
 Signals use Metal1 to Metal5, and over the macros only Metal5 is free. The grid
 is Metal1 rails, Metal5 straps across each macro's Metal4 supply pins, and

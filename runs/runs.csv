@@ -15,3 +15,8 @@ cts-3,72bc6dd,clock tree,1.338,0.000,0.040,,,1712946,target 1.15; 740 hold buffe
 grt-2,72bc6dd,global route,1.307,0.000,0.060,0,,1715575,from cts-3; SRAM advance 0.935 to 1.114 ns; 280 antennas repaired
 route-1,72bc6dd,detailed route,,,,0,0,1715815,from grt-2; 0 router markers; 18 antenna nets repaired in two rounds; 306 diodes
 signoff-1,72bc6dd,sign-off,,,-0.048,0,,1715815,first full run on grt-2 routed; 29 slew pins over 1.2 ns; IR 0.14%; LVS pass; DRC not finished
+repair-t1,8260cb9,route repair,1.627,0.000,-0.050,,,1715815,trial on route-1: extraction matches signoff-1 hold; DRT-1010 on 69-71 SRAM nets after reroute; withdrawn
+place-4,8260cb9,detailed placement,,,,,,1565486,frozen outline 4216.80 x 2808.54 from a clean checkout
+cts-4,8260cb9,clock tree,1.205,0.000,0.031,,,1714118,frozen outline; 767 hold buffers
+grt-3,8260cb9,global route,1.473,0.000,0.000,0,,1718977,frozen outline; SRAM advance 0.927 to 1.086 ns; 225 hold buffers
+route-2,c226003,detailed route,,,,0,0,1719195,frozen outline; 0 router markers; antennas repaired in two rounds

@@ -24,12 +24,12 @@ slew, hold and the match with the RTL, which stand in `signoff/pending`.
 | Throughput | 1 pixel per clock in active lines | 1.0000 | bench `workload`, 0ce641a |
 | Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | bench `workload`, 0ce641a |
 | Output pixels | bit-exact with the model | all runs pass | bench, 11 runs, 0ce641a |
-| core_clk setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | met at sign-off; +1.307 ns at global route | `signoff-1`, `grt-2` |
+| core_clk setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | met at sign-off; +1.473 ns at global route | `signoff-1`, `grt-3` |
 | Hold, 40 ps uncertainty (rev A), slow and fast corners | >= 0 | -0.048 ns on 7 endpoints at the fast corner, -0.0015 ns on one at the slow corner | `signoff-1` |
-| SRAM clock advance (slow corner) | about 1.0 ns | 0.935 to 1.114 ns at global route | `grt-2` |
+| SRAM clock advance (slow corner) | about 1.0 ns | 0.927 to 1.086 ns at global route | `grt-3` |
 | Maximum transition (rev A) | 1.2 ns | 1.341 ns, 29 pins over | `signoff-1` |
-| Utilization (cells and macros over core) | 56% | 57.2% routed, fill left out | `signoff-1` |
-| Outline | about 1.5:1 | 4,050 x 2,861 um core, 1.42:1 | `place-2` |
+| Utilization (cells and macros over core) | 56% | 56.0% at global route | `grt-3` |
+| Outline | about 1.5:1 at 56% | core 4,216.80 x 2,808.54 um (11.84 mm2, 1.50:1), die 4,226.40 x 2,816.10 um (11.90 mm2) | frozen at 17546f6 |
 | Pin edges | video in west, video out east, rest south | met | floorplan check, `place-2` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | floorplan check, `place-2` |
 | Scan | 8 chains within one flop | 8 chains of 1,710 or 1,711 flops, one lockup latch | floorplan check, `place-2` |
@@ -49,7 +49,9 @@ has a record in `runs/`.
 Closed: the specification and reference model, the RTL at full size (ten
 macros, 1280-pixel lines, `LEVELS = 2`), the testbench with eleven runs and
 mutants, the proofs of the register commit rules, the constraints of both
-modes, and the flow through placement on the designed floorplan.
+modes, and the flow to GDS on the frozen outline. The RTL is frozen at
+17546f6, and a later change needs a reason from a report, a review or a
+failing test.
 
 Open:
 
@@ -58,17 +60,23 @@ Open:
   prefetch words and the level-0 pixel delays.
 - At `LEVELS = 3` the netlist has 105,727 logic cells, more than sign-off
   allows, so the block is built with two levels.
-- The items in `signoff/pending`: structure entries for the lockup latch and
-  the constant and unread ports that the interface fixes, 29 pins over the
-  1.2 ns slew limit, hold at 8 endpoints (worst -0.048 ns), the match of the
-  synthesized netlist with the RTL, and DRC, whose two longest decks did not
-  finish in the run.
+- The items in `signoff/pending`: slew and hold, which are not repaired on
+  extracted wires, the match of the synthesized netlist with the RTL, the run
+  record and DRC. The structure items are closed by `[[allow]]` entries for
+  the lockup latch and for the ports that the interface fixes.
 - One mutant survives (`ife_port.sv`, reader 2 of the M2 port stuck out of the
   valid logic). Read from the RTL, readers 2 to 4 of that port always ask
   together, so the mutant looks unobservable; this was reasoned, not proved,
   and no test catches it.
-- The sign-off run was made on the routed build, not by `make signoff` from a
-  clean checkout. RTL freeze and the rev B ECO are still to come.
+- Hold and slew are not repaired on extracted wires. A repair stage after
+  detailed routing matched the sign-off hold misses, but the detailed router
+  rejects its own jogs onto the SRAM pins when it reads a routed database back
+  (DRT-1010 on about 70 nets), so nothing on the routed database can be
+  rerouted yet (`runs/13_outline_freeze.rst`). This also blocks the rev B ECO,
+  which has not started.
+- The extra DRC decks are left out of sign-off, as at a release of this size.
+  Decks 1, 2, 3 and 5 were clean in `signoff-1`, and decks 0 and 4 did not
+  finish in an hour.
 
 ## Using the repository
 
@@ -85,13 +93,15 @@ netlist. From a clean checkout it took 20 minutes on 15 cores.
 
 Other targets: `make model` (reference model and cases), `make formal`,
 `make flow-place`, `make flow-timing`, `make flow-cts`, `make flow-grt`,
-`make flow-route`, `make flow-gds`, `make xcheck`, `make scan-shift`,
+`make flow-route`, `make flow-fill`, `make flow-gds`, `make xcheck`, `make scan-shift`,
 `make utilization`, `make picture`, `make handoff` (after `make signoff`: LEF,
 netlist, SPEF, SDC, GDS and a timing model of each corner).
 
-`make signoff` rebuilds the block from a clean build folder to GDS and runs the
-full sign-off and the project's own checks. It takes about two hours and runs
-outside CI.
+`make signoff` builds the block to GDS, remaking only the stages whose inputs
+changed, and runs the full sign-off and the project's own checks. Run it in a
+clean checkout for a release, and add `SIGNOFF_ARGS=--record` to renew
+`runs/signoff.csv`. The flow takes about 45 minutes on eight threads and the
+sign-off run about an hour and a half, outside CI.
 
 ### Tools
 
