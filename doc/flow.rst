@@ -226,6 +226,10 @@ with VDD and VSS alternating and the first VDD strap at 13.6 um, and writes the
 crossing points into ``signoff/ife.sources.toml``. Run ``make power-sources``
 again when the grid changes, and commit its output.
 
+DRC runs the kit's main and well decks. The extra decks are left out, as they
+are at a release of over 10,000 cells, because two of them ran past an hour on
+this die.
+
 Constraints
 -----------
 

@@ -9,13 +9,15 @@ flat, with `LEVELS = 2`.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed GDS of run `route-1` (flow of commit d09c862):
-the two macro rows at the north and south edges, the logic in the band between
-them, and the TopMetal1 supply straps over the whole core.
+The picture shows the routed GDS of run `route-2` (flow of commit c226003 on
+the frozen outline): the two macro rows at the north and south edges, the
+logic in the band between them, and the TopMetal1 supply straps over the
+whole core.
 
-**The block is not signed off.** The design is routed to GDS, and the first
-full sign-off run (`runs/12_signoff.rst`) has open items in structure,
-slew, hold and the match with the RTL, which stand in `signoff/pending`.
+**The block is not signed off.** The design is routed to GDS on the frozen
+outline, and the sign-off run `signoff-2` (`runs/14_signoff.rst`) has open
+items in slew, hold and the match with the RTL, which stand in
+`signoff/pending`.
 
 ## Targets
 
