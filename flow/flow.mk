@@ -128,7 +128,7 @@ signoff-flow:
 		CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || failed="$$failed clock-report"; \
 	$(MAKE) hold-share HOLD_DB=$(FLOW_BUILD)/final.odb || failed="$$failed hold-share"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every check passed"
+	echo "signoff: every project check passed, and the sign-off verdict is above"
 
 # Continuous integration
 # Each step runs eight threads, so they run one after the other even under make -j.

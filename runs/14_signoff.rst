@@ -50,5 +50,33 @@ so it was not kept.
 
 The mutant survivor is still number 19 (``ife_port.sv``, line 40).
 
-DRC, LVS, goals and the record were still running when this record was
-written, so the run has no verdict here yet.
+The run ended in ``SIGNOFF OPEN ife (not signed off): 25 passed; open: rtl,
+slack, electrical``. DRC ran the main and well decks with no marker (the extra
+decks were left out), LVS passed its 10 items, and the static drop was 0.16%
+(1.9 mV) at 144 mW of workload power. The record check wrote 17 figures to
+``runs/signoff.csv``, and lock is not applicable in a checkout that stands
+alone.
+
+=======================  ====================================================  ======
+Project check            Figure                                                Result
+=======================  ====================================================  ======
+xcheck                   no control output unknown after reset, ``final.v``    pass
+scan-shift               8 chains of 1,710 or 1,711 flops shifted at 20 MHz    pass
+utilization              56.03% against 56 +- 3                                pass
+clock-report             ``core_clk`` skew 0.543 ns, mean 3.268 ns (slow);     pass
+                         port registers within 0.093 ns of the mean; SRAM
+                         clock pins 0.953 ns ahead (slow), 0.439 ns (fast)
+hold-share               992 hold cells, 0.94% of the cell area                pass
+=======================  ====================================================  ======
+
+=========================  ==========
+Sign-off figure            Value
+=========================  ==========
+Setup WNS, slow, func      +1.741 ns
+Hold WNS, fast, func       -0.039 ns
+Hold WNS, slow, func       +0.002 ns
+Power, workload            144.3 mW
+Logic cells                68,906
+Registers                  13,682
+Wire length                5.20 m
+=========================  ==========

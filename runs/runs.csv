@@ -20,4 +20,4 @@ place-4,8260cb9,detailed placement,,,,,,1565486,frozen outline 4216.80 x 2808.54
 cts-4,8260cb9,clock tree,1.205,0.000,0.031,,,1714118,frozen outline; 767 hold buffers
 grt-3,8260cb9,global route,1.473,0.000,0.000,0,,1718977,frozen outline; SRAM advance 0.927 to 1.086 ns; 225 hold buffers
 route-2,c226003,detailed route,,,,0,0,1719195,frozen outline; 0 router markers; antennas repaired in two rounds
-signoff-2,c226003,sign-off,,,-0.039,0,,1719195,frozen outline from a clean checkout; 6 slew pins over 1.2 ns; hold slow met; rtl open; DRC and LVS running
+signoff-2,c226003,sign-off,1.741,0.000,-0.039,0,0,1719195,frozen outline from a clean checkout; SIGNOFF OPEN (rtl slack electrical); 6 slew pins over 1.2 ns; DRC main and well clean; LVS pass; IR 0.16%

@@ -15,9 +15,10 @@ logic in the band between them, and the TopMetal1 supply straps over the
 whole core.
 
 **The block is not signed off.** The design is routed to GDS on the frozen
-outline, and the sign-off run `signoff-2` (`runs/14_signoff.rst`) has open
-items in slew, hold and the match with the RTL, which stand in
-`signoff/pending`.
+outline. The sign-off run `signoff-2` from a clean checkout
+(`runs/14_signoff.rst`) ended in SIGNOFF OPEN, with 25 checks passed and slew,
+hold and the match with the RTL open in `signoff/pending`. The project's own
+checks all passed.
 
 ## Targets
 
@@ -26,22 +27,22 @@ items in slew, hold and the match with the RTL, which stand in
 | Throughput | 1 pixel per clock in active lines | 1.0000 | bench `workload`, 0ce641a |
 | Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | bench `workload`, 0ce641a |
 | Output pixels | bit-exact with the model | all runs pass | bench, 11 runs, 0ce641a |
-| core_clk setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | met at sign-off; +1.473 ns at global route | `signoff-1`, `grt-3` |
-| Hold, 40 ps uncertainty (rev A), slow and fast corners | >= 0 | -0.048 ns on 7 endpoints at the fast corner, -0.0015 ns on one at the slow corner | `signoff-1` |
+| core_clk setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.741 ns | `signoff-2` |
+| Hold, 40 ps uncertainty (rev A), slow and fast corners | >= 0 | -0.039 ns on 13 endpoints at the fast corner; +0.002 ns at the slow corner | `signoff-2` |
 | SRAM clock advance (slow corner) | about 1.0 ns | 0.927 to 1.086 ns at global route | `grt-3` |
-| Maximum transition (rev A) | 1.2 ns | 1.341 ns, 29 pins over | `signoff-1` |
-| Utilization (cells and macros over core) | 56% | 56.0% at global route | `grt-3` |
+| Maximum transition (rev A) | 1.2 ns | 1.306 ns, 6 pins over | `signoff-2` |
+| Utilization (cells and macros over core) | 56% | 56.03% routed, fill left out | `signoff-2` |
 | Outline | about 1.5:1 at 56% | core 4,216.80 x 2,808.54 um (11.84 mm2, 1.50:1), die 4,226.40 x 2,816.10 um (11.90 mm2) | frozen at 17546f6 |
 | Pin edges | video in west, video out east, rest south | met | floorplan check, `place-2` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | met | floorplan check, `place-2` |
 | Scan | 8 chains within one flop | 8 chains of 1,710 or 1,711 flops, one lockup latch | floorplan check, `place-2` |
-| Static IR drop | 3% per rail | 0.14% (VDD), 0.13% (VSS), fed where TopMetal2 straps at 75.6 um cross | `signoff-1` |
+| Static IR drop | 3% per rail | 0.16% (1.9 mV) at 144 mW, fed where TopMetal2 straps at 75.6 um cross | `signoff-2` |
 | Rev B: hold uncertainty 60 ps, 0.75 ns transition, hold cells under 8% | | not started | |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff-1` |
-| Mutants | 26 of 30, 14 of 20 in control logic | met, one survivor (see below) | `signoff-1` |
-| DRC | no marker | main, well and four extra decks clean; two extra decks did not finish | `signoff-1` |
-| LVS | clean | clean | `signoff-1` |
-| Cells | about 32,000 | 67,752 logic cells after synthesis | `synth-l2` |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff-2` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 96.7% and 100%, one survivor (see below) | `signoff-2` |
+| DRC | no marker | main and well decks clean; extra decks left out, as at a release | `signoff-2` |
+| LVS | clean | clean | `signoff-2` |
+| Cells | about 32,000 | 67,752 logic cells after synthesis (68,906 as sign-off counts them) | `synth-l2`, `signoff-2` |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
 has a record in `runs/`.
