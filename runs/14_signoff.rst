@@ -2,9 +2,12 @@ Sign-off of the frozen outline
 ==============================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout. The flow was
-built from synthesis at 8260cb9, and detailed routing, fill and the GDS at
-c226003, whose only change to the flow was fill as a stage of its own. The
-sign-off run itself used the pending list of 64a788e. A first attempt of the
+built from synthesis to detailed routing at 8260cb9. Its repair stage after
+routing failed (see the previous record), and the target was run again at
+c226003, which made fill a stage of its own. The earlier stages were kept,
+because the only change to their inputs was the removal of the repair
+settings, which they do not read. The sign-off run itself used the pending
+list of 64a788e. A first attempt of the
 same run was stopped after its timing checks, because the pending list still
 held rows of ``signoff-1`` under which nothing failed any more (hold at the
 slow corner, DRC and the record), and the list is read when a run starts.
