@@ -3,7 +3,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size 32,000 cells; ceiling at twice that
+# planned size 32,000 cells, ceiling at twice that; the first synthesis gave 67,752 logic cells at LEVELS = 2
 cells = 64000
 
 related_clocks = [["core_clk", "cfg_clk"]]
@@ -86,3 +86,9 @@ min = 1.0
 figure = "latency_margin_cycles"
 value = "20 * bench_line_cycles + 40 - bench_latency_cycles"
 min = 0
+
+# outline fixed at RTL freeze: 56% utilization at 1.5:1, die 4226.40 x 2816.10 um
+[[goal]]
+figure = "die_area_um2"
+min = 11900000
+max = 11902000
