@@ -34,3 +34,6 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 11764
+
+# Pack registers that sit at each macro's pins are kept apart
+export SYNTH_CANONICALIZE_TCL = $(FLOW_PROJECT)/flow/synth_keep.tcl

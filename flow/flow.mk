@@ -31,11 +31,12 @@ flow-timing: $(FLOW_BUILD)/reports/placed_timing.rpt
 flow-cts: $(FLOW_BUILD)/cts.odb
 flow-grt: $(FLOW_BUILD)/grt.odb
 flow-route: $(FLOW_BUILD)/route.odb
+flow-repair: $(FLOW_BUILD)/repaired.odb
 flow-fill: $(FLOW_BUILD)/final.odb
 flow-gds: $(FLOW_BUILD)/final.gds
 
 # Synthesis
-$(FLOW_BUILD)/synth.v: $(FLOW_RTL) flow/config.mk constraints/ife_func.sdc
+$(FLOW_BUILD)/synth.v: $(FLOW_RTL) flow/config.mk flow/synth_keep.tcl constraints/ife_func.sdc
 	@echo "flow: synthesis of $(FLOW_RTL_DIR) at LEVELS=$(FLOW_LEVELS)"
 	@mkdir -p $(FLOW_BUILD)/logs
 	$(FLOW_ORFS) clean_synth

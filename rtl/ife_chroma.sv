@@ -37,8 +37,8 @@ module ife_chroma (
   logic [DELAY:1][9:0] fused_delay;
   logic [DELAY:1][7:0] chroma_delay;
   logic signed [8:0] offset;
-  logic signed [16:0] product_low;
-  logic signed [16:0] product_high;
+  logic signed [11:0] product_low;
+  logic signed [11:0] product_high;
   logic [9:0]        fused_2;
   logic              valid_2;
   logic signed [17:0] scaled;
@@ -139,11 +139,13 @@ module ife_chroma (
   end
 
   // Scale the chroma offset in two halves
+  // An offset of -128 to 127 times a gain nibble fits 12 bits exactly, and a
+  // wider register would hold repeated sign bits that synthesis merges.
   assign offset = $signed({1'b0, chroma_delay[DELAY]}) - 9'sd128;
 
   always_ff @(posedge clk) begin
-    product_low  <= 17'(offset) * $signed({1'b0, gain[3:0]});
-    product_high <= 17'(offset) * $signed({1'b0, gain[7:4]});
+    product_low  <= 12'(offset) * $signed({1'b0, gain[3:0]});
+    product_high <= 12'(offset) * $signed({1'b0, gain[7:4]});
     fused_2      <= fused_delay[DELAY];
   end
 

@@ -14,7 +14,8 @@ module ife_divide #(
   output logic [SIDE_BITS-1:0] side_out
 );
 
-  localparam int R_BITS = NUM_BITS + 1;
+  // The remainder only falls, so it never needs more bits than the numerator
+  localparam int R_BITS = NUM_BITS;
 
   logic [Q_BITS:0][R_BITS-1:0]    remainder;
   logic [Q_BITS:0][DEN_BITS-1:0]  divisor;

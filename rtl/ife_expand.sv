@@ -1,8 +1,9 @@
 // EXPAND filter
 
 module ife_expand #(
-  parameter int IN_BITS = 13,
-  parameter int RATE    = 1
+  parameter int IN_BITS     = 13,
+  parameter int RATE        = 1,
+  parameter bit SIGNED_ROWS = 1'b1
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
@@ -14,24 +15,34 @@ module ife_expand #(
 );
 
   localparam int COARSE_RATE = 2 * RATE;
-  localparam int V_BITS      = IN_BITS + 4;
+  localparam int V_BITS      = IN_BITS + 3;
   localparam int H_BITS      = IN_BITS + 7;
 
   logic                          step;
   logic [10:0]                   column;
   logic [RATE+2:1]               step_delay;
-  logic signed [V_BITS-1:0]      vertical;
+  logic [V_BITS-1:0]             vertical;
   logic [10:0]                   column_1;
   logic [10:0]                   centre;
   logic signed [IN_BITS-1:0]     above;
   logic signed [IN_BITS-1:0]     level;
   logic signed [IN_BITS-1:0]     below;
-  logic signed [V_BITS-1:0]      shift [3];
-  logic signed [V_BITS-1:0]      left;
+  logic [V_BITS-1:0]             shift [3];
+  logic [V_BITS-1:0]             left;
   logic                          fine_even;
   logic                          fine_odd;
   logic signed [H_BITS-1:0]      even_sum;
   logic signed [H_BITS-1:0]      odd_sum;
+
+  // Sums are held unsigned, so that rows that are never negative leave no
+  // constant sign bit in the registers. These two extend them by the row type.
+  function automatic logic [V_BITS-1:0] row_sum(input logic signed [IN_BITS-1:0] row);
+    return SIGNED_ROWS ? V_BITS'(row) : V_BITS'($unsigned(row));
+  endfunction
+
+  function automatic logic signed [H_BITS-1:0] column_sum(input logic [V_BITS-1:0] sum);
+    return SIGNED_ROWS ? H_BITS'($signed(sum)) : H_BITS'($signed({1'b0, sum}));
+  endfunction
 
   ife_step #(.RATE(COARSE_RATE)) u_step (
     .clk    (clk),
@@ -58,9 +69,9 @@ module ife_expand #(
   always_ff @(posedge clk) begin
     if (step) begin
       if (odd) begin
-        vertical <= (V_BITS'(level) + V_BITS'(below)) <<< 2;
+        vertical <= (row_sum(level) + row_sum(below)) << 2;
       end else begin
-        vertical <= V_BITS'(above) + V_BITS'(below) + (V_BITS'(level) <<< 2) + (V_BITS'(level) <<< 1);
+        vertical <= row_sum(above) + row_sum(below) + (row_sum(level) << 2) + (row_sum(level) << 1);
       end
       column_1 <= column;
     end
@@ -82,8 +93,8 @@ module ife_expand #(
   assign fine_even = step_delay[2] & (centre != 11'h7FF);
   assign fine_odd  = step_delay[RATE+2] & (centre != 11'h7FF);
   assign left      = (centre == 11'd0) ? shift[0] : shift[2];
-  assign even_sum  = H_BITS'(left) + H_BITS'(shift[0]) + (H_BITS'(shift[1]) <<< 2) + (H_BITS'(shift[1]) <<< 1) + H_BITS'(32);
-  assign odd_sum   = ((H_BITS'(shift[1]) + H_BITS'(shift[0])) <<< 2) + H_BITS'(32);
+  assign even_sum  = column_sum(left) + column_sum(shift[0]) + (column_sum(shift[1]) <<< 2) + (column_sum(shift[1]) <<< 1) + H_BITS'(32);
+  assign odd_sum   = ((column_sum(shift[1]) + column_sum(shift[0])) <<< 2) + H_BITS'(32);
 
   always_ff @(posedge clk) begin
     if (fine_even) begin

@@ -46,6 +46,9 @@ module ife_linestore #(
   localparam int F_START       = f_start(LEVELS);
   localparam int G1_BAND_START = (LEVELS == 3) ? EG2_START : WG1_START;
 
+  // Reconstructed level 1 is a 12-bit Gaussian blend when it is the top level
+  localparam int R1_BITS = (LEVELS == 3) ? 14 : 12;
+
   // Store bases inside the shared macros
   localparam int R1_BASE  = (DELAY - 2) * 128;
   localparam int G2_BASE  = R1_BASE + 4 * 72;
@@ -459,6 +462,12 @@ module ife_linestore #(
     );
   end
 
+  // Band row, the row of reader 3
+  row_t w0_band_row;
+
+  assign w0_band_row.valid = lead_plan.w0_read_band.valid;
+  assign w0_band_row.slot  = lead_plan.w0_read[3].slot;
+
   begin : g_read_w0_band
     ife_read_stream #(
       .PIXEL_BITS (8),
@@ -473,7 +482,7 @@ module ife_linestore #(
       .capture_clk   (clk),
       .rst_n         (rst_n),
       .fetch         (lead_tick == 11'(L0_START)),
-      .fetch_row     (lead_plan.w0_read_band),
+      .fetch_row     (w0_band_row),
       .start         (tick == 11'(L0_START)),
       .last          (last_0),
       .pixel         (w0_band_pixel),
@@ -550,7 +559,7 @@ module ife_linestore #(
 
   begin : g_write_r1
     ife_write_stream #(
-      .PIXEL_BITS (14),
+      .PIXEL_BITS (R1_BITS),
       .LANES      (9),
       .WORD_BITS  (128),
       .RATE       (2),
@@ -562,7 +571,7 @@ module ife_linestore #(
       .start   (tick == 11'(R1_START)),
       .row     (plan.r1_write),
       .last    (last_1),
-      .pixel   (r1_pixel),
+      .pixel   (r1_pixel[R1_BITS-1:0]),
       .want    (c_write_want[1]),
       .address (c_write_address[1]),
       .data    (c_write_data[1]),
@@ -622,9 +631,16 @@ module ife_linestore #(
     );
   end
 
+  // Level 1 reconstruction rows, widened for the datapath
+  logic [2:0][R1_BITS-1:0] r1_row_pixel;
+
+  for (genvar k = 0; k < 3; k++) begin : g_r1_extend
+    assign r1_read_pixel[k] = 14'(r1_row_pixel[k]);
+  end
+
   begin : g_read_r1_0
     ife_read_stream #(
-      .PIXEL_BITS (14),
+      .PIXEL_BITS (R1_BITS),
       .LANES      (9),
       .WORD_BITS  (128),
       .RATE       (2),
@@ -639,7 +655,7 @@ module ife_linestore #(
       .fetch_row     (lead_plan.r1_read[0]),
       .start         (tick == 11'(R1_START)),
       .last          (last_1),
-      .pixel         (r1_read_pixel[0]),
+      .pixel         (r1_row_pixel[0]),
       .want          (c_read_want[1]),
       .address       (c_read_address[1]),
       .grant         (c_read_grant[1]),
@@ -650,7 +666,7 @@ module ife_linestore #(
 
   begin : g_read_r1_1
     ife_read_stream #(
-      .PIXEL_BITS (14),
+      .PIXEL_BITS (R1_BITS),
       .LANES      (9),
       .WORD_BITS  (128),
       .RATE       (2),
@@ -665,7 +681,7 @@ module ife_linestore #(
       .fetch_row     (lead_plan.r1_read[1]),
       .start         (tick == 11'(R1_START)),
       .last          (last_1),
-      .pixel         (r1_read_pixel[1]),
+      .pixel         (r1_row_pixel[1]),
       .want          (c_read_want[2]),
       .address       (c_read_address[2]),
       .grant         (c_read_grant[2]),
@@ -676,7 +692,7 @@ module ife_linestore #(
 
   begin : g_read_r1_2
     ife_read_stream #(
-      .PIXEL_BITS (14),
+      .PIXEL_BITS (R1_BITS),
       .LANES      (9),
       .WORD_BITS  (128),
       .RATE       (2),
@@ -691,7 +707,7 @@ module ife_linestore #(
       .fetch_row     (lead_plan.r1_read[2]),
       .start         (tick == 11'(R1_START)),
       .last          (last_1),
-      .pixel         (r1_read_pixel[2]),
+      .pixel         (r1_row_pixel[2]),
       .want          (c_read_want[3]),
       .address       (c_read_address[3]),
       .grant         (c_read_grant[3]),
@@ -875,6 +891,15 @@ module ife_linestore #(
   );
 
   // Luminance and chroma delay, M5 to M7
+  // The delay store is written in the window's rows and read in the band's rows.
+  row_t yc_write_row;
+  row_t yc_read_row;
+
+  assign yc_write_row.valid = plan.win_write.valid;
+  assign yc_write_row.slot  = plan.yc_write.slot;
+  assign yc_read_row.valid  = lead_plan.b0_read.valid;
+  assign yc_read_row.slot   = lead_plan.yc_read.slot;
+
   begin : g_write_yc
     ife_write_stream #(
       .PIXEL_BITS (18),
@@ -887,7 +912,7 @@ module ife_linestore #(
       .clk     (store_clk),
       .rst_n   (rst_n),
       .start   (tick == 11'(0)),
-      .row     (plan.yc_write),
+      .row     (yc_write_row),
       .last    (last_0),
       .pixel   (yc_pixel),
       .want    (d_write_want[0]),
@@ -911,7 +936,7 @@ module ife_linestore #(
       .capture_clk   (clk),
       .rst_n         (rst_n),
       .fetch         (lead_tick == 11'(F_START)),
-      .fetch_row     (lead_plan.yc_read),
+      .fetch_row     (yc_read_row),
       .start         (tick == 11'(F_START)),
       .last          (last_0),
       .pixel         (yc_read_pixel),
@@ -949,7 +974,7 @@ module ife_linestore #(
     .returned        (d_returned)
   );
 
-  ife_sram u_mem_d0 (
+  ife_sram #(.TAGGED(1'b0)) u_mem_d0 (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
@@ -963,7 +988,7 @@ module ife_linestore #(
     .rd_tag    (d_response_tag[0])
   );
 
-  ife_sram u_mem_d1 (
+  ife_sram #(.TAGGED(1'b0)) u_mem_d1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
@@ -977,7 +1002,7 @@ module ife_linestore #(
     .rd_tag    (d_response_tag[1])
   );
 
-  ife_sram u_mem_d2 (
+  ife_sram #(.TAGGED(1'b0)) u_mem_d2 (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),

@@ -45,6 +45,11 @@ module ife_plan #(
   logic [10:0]              row;
   logic [STORES-1:0][3:0]   slot;
 
+  // Keep only the bits that count SLOTS, because a slot never reaches the others
+  function automatic logic [3:0] slot_bits(int store, logic [3:0] value);
+    return value & 4'((1 << $clog2(SLOTS[store])) - 1);
+  endfunction
+
   // Count rows and slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,7 +66,7 @@ module ife_plan #(
       row <= row + 11'd1;
       for (int s = 0; s < STORES; s++) begin
         if (((12'(row) + 12'd1 - 12'(OFFSET[s])) & 12'(DIVIDE[s] - 1)) == 12'd0) begin
-          slot[s] <= (slot[s] == 4'(SLOTS[s] - 1)) ? 4'd0 : slot[s] + 4'd1;
+          slot[s] <= slot_bits(s, (slot[s] == 4'(SLOTS[s] - 1)) ? 4'd0 : slot[s] + 4'd1);
         end
       end
     end
@@ -77,13 +82,14 @@ module ife_plan #(
     if (value >= SLOTS[store]) begin
       value = value - SLOTS[store];
     end
-    return 4'(value);
+    return slot_bits(store, 4'(value));
   endfunction
 
   // Physical row that holds logical row top - d after mirroring
   function automatic logic [2:0] mirror_select(int top, int d, int size);
     int logical;
     int physical;
+    logic [2:0] selected;
     logical = top - d;
     if (logical < 0) begin
       physical = -logical;
@@ -92,7 +98,11 @@ module ife_plan #(
     end else begin
       physical = logical;
     end
-    return 3'(top - physical);
+
+    // Take bit 0 from d, because mirroring keeps the parity of the offset
+    selected    = 3'(top - physical);
+    selected[0] = 1'(d);
+    return selected;
   endfunction
 
   function automatic row_t make_row(logic valid, logic [3:0] row_slot);
@@ -137,8 +147,9 @@ module ife_plan #(
 
     // Level 0 window, weights and delays
     window_needed = (y >= 1) && (y <= h0 + 3);
-    next.win_write = make_row(y < h0, slot[WIN]);
-    next.yc_write  = make_row(y < h0, slot[YC]);
+    // The delay store is written in the window's rows, so it carries only its slot
+    next.win_write     = make_row(y < h0, slot[WIN]);
+    next.yc_write.slot = slot[YC];
     for (int p = 1; p <= 4; p++) begin
       next.win_read[p] = make_row(window_needed && in_range(y - p, h0), below(WIN, p));
     end
@@ -162,7 +173,8 @@ module ife_plan #(
     // Level 0 band from the level 1 Gaussian
     next.band0.valid = (y >= 4) && (y <= h0 + 3);
     next.band0.odd   = (y % 2 == 1);
-    next.w0_read_band = make_row(next.band0.valid, below(W0, 3));
+    // The band reads the same row as reader 3, so only its valid flag is kept
+    next.w0_read_band.valid = next.band0.valid;
     next.b0_write     = make_row(next.band0.valid, slot[B0]);
     g1_top     = (y - 1) >>> 1;
     g1_adjust  = y % 2;
@@ -249,7 +261,9 @@ module ife_plan #(
       next.output_row.select[i] = mirror_select(r1_top, 2 - i, h1);
     end
     next.b0_read = make_row(output_stage, below(B0, DELAY - 4));
-    next.yc_read = make_row(output_stage, below(YC, DELAY));
+
+    // The delay store is read in the band's rows, so it keeps only its slot
+    next.yc_read.slot = below(YC, DELAY);
   end
 
   always_ff @(posedge clk) begin

@@ -84,6 +84,7 @@ module ife_regs #(
   logic        read_fire;
   logic [5:0]  read_index;
   logic [31:0] read_value;
+  logic [27:0] read_data;
   logic [10:0] width_written;
   logic [10:0] height_written;
   logic [10:0] width_rounded;
@@ -162,13 +163,13 @@ module ife_regs #(
       read_ready    <= 1'b0;
       s_axil_rvalid <= 1'b0;
       s_axil_rresp  <= RESP_OKAY;
-      s_axil_rdata  <= 32'd0;
+      read_data     <= 28'd0;
     end else begin
       read_ready <= s_axil_arvalid & ~read_ready & ~s_axil_rvalid;
       if (read_fire) begin
         s_axil_rvalid <= 1'b1;
         s_axil_rresp  <= (read_index > INDEX_INFO) ? RESP_SLVERR : RESP_OKAY;
-        s_axil_rdata  <= read_value;
+        read_data     <= read_value[27:0];
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
       end
@@ -176,6 +177,9 @@ module ife_regs #(
   end
 
   assign s_axil_arready = read_ready;
+
+  // Bits 28 and 27 are set only by INFO, so one flop drives both
+  assign s_axil_rdata = {3'd0, read_data[27], read_data};
 
   // Merge strobes into the frame size
   assign width_written  = {s_axil_wstrb[1] ? s_axil_wdata[10:8] : reg_width[10:8],

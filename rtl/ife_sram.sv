@@ -1,7 +1,8 @@
 // SRAM wrapper
 
 module ife_sram #(
-  parameter int TAG_BITS = 4
+  parameter int TAG_BITS = 4,
+  parameter bit TAGGED   = 1'b1
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -20,9 +21,7 @@ module ife_sram #(
   logic                pack_write;
   logic [10:0]         pack_addr;
   logic [63:0]         pack_wdata;
-  logic [TAG_BITS-1:0] pack_tag;
   logic                read_pending;
-  logic [TAG_BITS-1:0] pending_tag;
   logic                memory_enable;
   logic [63:0]         macro_dout;
 
@@ -50,14 +49,26 @@ module ife_sram #(
     end
   end
 
-  // Pack, tag and capture registers
+  // Pack and capture registers
   always_ff @(posedge clk) begin
-    pack_addr   <= req_addr;
-    pack_wdata  <= req_wdata;
-    pack_tag    <= req_tag;
-    pending_tag <= pack_tag;
-    rd_tag      <= pending_tag;
-    rd_data     <= macro_dout;
+    pack_addr  <= req_addr;
+    pack_wdata <= req_wdata;
+    rd_data    <= macro_dout;
+  end
+
+  // Tag pipeline
+  // A port with one reader sends tag 0 only, so its macros return a constant.
+  if (TAGGED) begin : g_tag
+    logic [TAG_BITS-1:0] pack_tag;
+    logic [TAG_BITS-1:0] pending_tag;
+
+    always_ff @(posedge clk) begin
+      pack_tag    <= req_tag;
+      pending_tag <= pack_tag;
+      rd_tag      <= pending_tag;
+    end
+  end else begin : g_untagged
+    assign rd_tag = '0;
   end
 
   // Hold the macro off while scan shifts

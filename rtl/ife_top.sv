@@ -417,8 +417,10 @@ module ife_top #(
   stage_t                  band0;
   logic [4:0][23:0]        g1_source;
   logic [2:0][23:0]        g1_expand_row;
-  logic signed [2:0][12:0] g1_expand_luma;
-  logic signed [2:0][12:0] g1_expand_nir;
+  logic [2:0][11:0]        g1_expand_luma;
+  logic [2:0][11:0]        g1_expand_nir;
+  logic [11:0]             expanded_luma;
+  logic [11:0]             expanded_nir;
   logic signed [12:0]      eg1_luma;
   logic signed [12:0]      eg1_nir;
   logic [13:0][19:0]       g0_delay;
@@ -441,29 +443,33 @@ module ife_top #(
   end
 
   for (genvar i = 0; i < 3; i++) begin : g_band0_planes
-    assign g1_expand_luma[i] = {1'b0, g1_expand_row[i][11:0]};
-    assign g1_expand_nir[i]  = {1'b0, g1_expand_row[i][23:12]};
+    assign g1_expand_luma[i] = g1_expand_row[i][11:0];
+    assign g1_expand_nir[i]  = g1_expand_row[i][23:12];
   end
 
-  ife_expand #(.IN_BITS(13), .RATE(1)) u_expand_g1_luma (
+  // Expand the level 1 Gaussian as unsigned 12-bit rows
+  ife_expand #(.IN_BITS(12), .RATE(1), .SIGNED_ROWS(1'b0)) u_expand_g1_luma (
     .clk   (level0_clk),
     .rst_n (core_reset_n),
     .start (tick == 11'(G1_START + 1)),
     .width (width_1),
     .odd   (band0.odd),
     .rows  (g1_expand_luma),
-    .value (eg1_luma)
+    .value (expanded_luma)
   );
 
-  ife_expand #(.IN_BITS(13), .RATE(1)) u_expand_g1_nir (
+  ife_expand #(.IN_BITS(12), .RATE(1), .SIGNED_ROWS(1'b0)) u_expand_g1_nir (
     .clk   (level0_clk),
     .rst_n (core_reset_n),
     .start (tick == 11'(G1_START + 1)),
     .width (width_1),
     .odd   (band0.odd),
     .rows  (g1_expand_nir),
-    .value (eg1_nir)
+    .value (expanded_nir)
   );
+
+  assign eg1_luma = {1'b0, expanded_luma};
+  assign eg1_nir  = {1'b0, expanded_nir};
 
   // Delay row y - 4 of the window to meet its expanded Gaussian
   always_ff @(posedge level0_clk) begin
@@ -602,7 +608,7 @@ module ife_top #(
 
     always_ff @(posedge level1_clk) begin
       for (int i = 0; i < 3; i++) begin
-        g2_expand_row[i] <= g2_source[(tick == 11'(G2_START)) ? plan.band1.select[i] : band1.select[i]];
+        g2_expand_row[i] <= g2_source[(tick == 11'(G2_START)) ? plan.band1.select[i][1:0] : band1.select[i][1:0]];
       end
     end
 
@@ -659,7 +665,7 @@ module ife_top #(
 
     always_ff @(posedge level1_clk) begin
       for (int i = 0; i < 3; i++) begin
-        r2_expand_row[i] <= r2_source[(tick == 11'(R2_START)) ? plan.level1.select[i] : level1.select[i]];
+        r2_expand_row[i] <= r2_source[(tick == 11'(R2_START)) ? plan.level1.select[i][1:0] : level1.select[i][1:0]];
       end
     end
 
@@ -687,7 +693,8 @@ module ife_top #(
     logic signed [11:0] top;
 
     // Level 1 blend, the top of the pyramid
-    ife_blend #(.WEIGHT_BITS(10), .SCALE(10), .SHIFT(10), .OUT_BITS(12)) u_blend_b1 (
+    // Both bands are 12-bit Gaussians here, so their difference fits 13 bits
+    ife_blend #(.WEIGHT_BITS(10), .SCALE(10), .SHIFT(10), .OUT_BITS(12), .DIFF_BITS(13)) u_blend_b1 (
       .clk     (level1_clk),
       .band_y  ({2'b00, g1_band_pixel[11:0]}),
       .band_n  ({2'b00, g1_band_pixel[23:12]}),
@@ -704,9 +711,13 @@ module ife_top #(
   assign r1_pixel = r1;
 
   // Output rows
+  // Level 1 is an unsigned 12-bit Gaussian blend when it is the top level.
+  localparam int R1_BITS = (LEVELS == 3) ? 14 : 12;
+
   stage_t                  output_row;
   logic [2:0][13:0]        r1_source;
-  logic signed [2:0][13:0] r1_expand_row;
+  logic [2:0][R1_BITS-1:0] r1_expand_row;
+  logic [R1_BITS-1:0]      expanded_r1;
   logic signed [13:0]      er1;
   logic signed [13:0]      fused;
 
@@ -720,21 +731,24 @@ module ife_top #(
   assign r1_source[1] = r1_read_pixel[1];
   assign r1_source[2] = r1_read_pixel[2];
 
+  // Select one of three rows with the two low bits
   always_ff @(posedge level0_clk) begin
     for (int i = 0; i < 3; i++) begin
-      r1_expand_row[i] <= r1_source[(tick == 11'(R1_START)) ? plan.output_row.select[i] : output_row.select[i]];
+      r1_expand_row[i] <= R1_BITS'(r1_source[(tick == 11'(R1_START)) ? plan.output_row.select[i][1:0] : output_row.select[i][1:0]]);
     end
   end
 
-  ife_expand #(.IN_BITS(14), .RATE(1)) u_expand_r1 (
+  ife_expand #(.IN_BITS(R1_BITS), .RATE(1), .SIGNED_ROWS(LEVELS == 3)) u_expand_r1 (
     .clk   (level0_clk),
     .rst_n (core_reset_n),
     .start (tick == 11'(R1_START + 1)),
     .width (width_1),
     .odd   (output_row.odd),
     .rows  (r1_expand_row),
-    .value (er1)
+    .value (expanded_r1)
   );
+
+  assign er1 = 14'(expanded_r1);
 
   ife_reconstruct #(.FINAL(1'b1)) u_reconstruct_f (
     .clk      (level0_clk),

@@ -22,7 +22,6 @@ module ife_weight (
   logic [1:0][10:0]  vertical;
   logic [1:0][10:0]  vertical_middle;
   logic [1:0][13:0]  laplacian;
-  logic [1:0][10:0]  distance;
   logic [1:0][11:0]  contrast;
   logic [1:0][18:0]  square;
   logic [1:0][11:0]  contrast_2;
@@ -76,9 +75,10 @@ module ife_weight (
   );
 
   for (genvar p = 0; p < 2; p++) begin : g_plane
-    logic [9:0] west;
-    logic [9:0] east;
-    logic [9:0] magnitude;
+    logic [9:0]  west;
+    logic [9:0]  east;
+    logic [10:0] distance;
+    logic [9:0]  magnitude;
 
     // Shift the middle row and sum the rows above and below
     always_ff @(posedge clk) begin
@@ -93,14 +93,16 @@ module ife_weight (
     assign west = (centre == 11'd0) ? right[p] : left[p];
     assign east = (centre == width - 11'd1) ? left[p] : right[p];
 
-    // Take the Laplacian and the distance from mid-grey
+    // Take the Laplacian
     always_ff @(posedge clk) begin
       laplacian[p] <= (14'(middle[p]) << 2) - 14'(west) - 14'(east) - 14'(vertical_middle[p]);
-      distance[p]  <= 11'(middle[p]) - 11'd512;
     end
 
-    // Take magnitudes and square
-    assign magnitude = distance[p][10] ? 10'(-distance[p]) : distance[p][9:0];
+    // Take the distance from mid-grey, its magnitude and square
+    // The left register holds the middle pixel of the previous cycle, so the
+    // distance is formed from it and needs no register of its own.
+    assign distance  = 11'(left[p]) - 11'd512;
+    assign magnitude = distance[10] ? 10'(-distance) : distance[9:0];
 
     always_ff @(posedge clk) begin
       contrast[p] <= laplacian[p][13] ? 12'(-laplacian[p]) : laplacian[p][11:0];

@@ -23,6 +23,7 @@ module ife_write_stream #(
   logic                              step;
   logic [10:0]                       column;
   logic                              enabled;
+  logic [10:0]                       row_start;
   logic [10:0]                       row_base;
   logic [10:0]                       word;
   logic [$clog2(LANES+1)-1:0]        lane;
@@ -40,9 +41,12 @@ module ife_write_stream #(
     end
   end
 
+  // Find the row's first word
+  assign row_start = 11'(BASE) + 11'(row.slot) * 11'(STRIDE);
+
   always_ff @(posedge clk) begin
     if (start) begin
-      row_base <= 11'(BASE) + 11'(row.slot) * 11'(STRIDE);
+      row_base <= row_start;
     end
   end
 
@@ -94,10 +98,12 @@ module ife_write_stream #(
   end
 
   // Hold the full word until the port takes it
+  // Only a one-pixel row flushes in its start cycle, so the start address is
+  // masked in rather than selected, which leaves no branch that no row reaches.
   always_ff @(posedge clk) begin
     if (flush) begin
       data    <= WORD_BITS'(full);
-      address <= (start ? 11'(BASE) + 11'(row.slot) * 11'(STRIDE) : row_base) + (start ? 11'd0 : word);
+      address <= ({11{start}} & row_start) | ({11{~start}} & (row_base + word));
     end
   end
 
