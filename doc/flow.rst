@@ -27,6 +27,8 @@ Target                 Writes                          Stage
 ``flow-grt``           ``grt.odb``                     global route, repair,
                                                        antennas
 ``flow-route``         ``route.odb``                   detailed route, antennas
+``flow-repair``        ``route_*.spef``,               extraction, then repair
+                       ``repaired.odb``                on extracted wires
 ``flow-fill``          ``final.odb``, ``final.def``,   fill
                        ``final.v``
 ``flow-gds``           ``final.gds``                   KLayout stream-out
@@ -153,22 +155,28 @@ Clock trees
 
 ``core_clk`` enters in the pin channel, and a ``sg13g2_buf_16`` in the middle
 of the band roots its tree. ``cfg_clk`` is rooted at the centre of its 91
-registers, at the mouth of the channel. The tree builder clusters at most 8
+registers, at the mouth of the channel. Clock wires are estimated with Metal5's resistance and capacitance. With the
+platform's clock wire values, long clock nets routed up to 0.6 ns faster than
+the tree builder had estimated, so branches that it balanced ended up to
+0.39 ns apart, and the widest gap set the worst hold miss of ``signoff-2``.
+With Metal5's values the estimate of the same tree gave each branch's
+extracted mean within 0.13 ns, and the differences between branches within
+0.06 ns. The tree builder clusters at most 8
 sinks and puts a buffer at least every 200 um, since the kit's fanout limit of
 8 binds the clock nets too. Any tree buffer that still drives more than 8
 sinks gets copies on the same input net. The mean latency of ``core_clk`` is
-about 3.7 ns at the slow corner, and buffers ahead of the ``cfg_clk`` root
+about 3.2 ns at the slow corner, and buffers ahead of the ``cfg_clk`` root
 bring that tree to the same mean, so that paths between the two clocks need
 little hold repair.
 
 The macros' clock pins are taken off ``core_clk`` before the trees are built,
 and each is then driven by a branch of its own: a chain of ``sg13g2_buf_8``
 at most 400 um apart from a net of the ungated ``core_clk`` tree. The branch
-reaches the macro 1.15 ns before the earlier of two means, that of the
+reaches the macro 1.05 ns before the earlier of two means, that of the
 registers that drive the macro's inputs and that of all ``core_clk``
 registers, within 0.06 ns, with wires estimated from placement. Buffers are
-added at the macro end until it does. Routed wires take 0.02 to 0.16 ns off
-that figure, which leaves 0.94 to 1.11 ns at global route.
+added at the macro end until it does. The target is the middle of the 0.9 to
+1.2 ns window of the clock report.
 The advance pays the read path and the macros' address and data hold without
 delay cells at their inputs. The branch leaves the tree where the arrival is
 early enough, which is 500 to 2,300 um from the macros because such nets lie
@@ -196,11 +204,18 @@ The rows are then filled with ``sg13g2_fill_*`` cells in a stage of its own.
 Decap cells are not used, because beside routed Metal1 they break the spacing
 rule M1.b.
 
-Hold and slew are not repaired on extracted wires, because the detailed
-router cannot read its own wires back in a new session. About 70 nets that end
-on SRAM pins, which lie off the track grid, carry jogs that it rejects as
-non-orthogonal (DRT-1010), and rerouting those nets drew the same jogs again.
-An ECO on the routed database therefore cannot reroute yet.
+Slew, capacitance and hold are then repaired on extracted wires. The routed
+database is extracted in a session of its own with the kit's rules, and the
+capacitance is scaled by 1.12 and 0.88 for the slow and fast RC corners. These
+figures matched sign-off's to the picosecond on the routed design of
+``signoff-2``. The extraction is kept out of the repair session because it
+reorders each net's wire into long paths, and where such a path turns into the
+flush end of a jog onto an SRAM pin, the detailed router reads the two legs as
+one diagonal segment and stops with DRT-1010. The repair session reads the
+router's own wires and the SPEFs, repairs with margins of 10% and 0.01 ns,
+legalizes only the new and resized cells, unroutes the nets whose pins
+changed and routes them again. ``test_mode`` stays under case analysis there,
+as in both sign-off modes.
 
 The GDS is streamed by KLayout from ``final.def`` with the platform's layer
 map, the cell GDS of the kit and the macro's GDS from ``sg13g2_sram``. The

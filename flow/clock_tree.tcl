@@ -5,6 +5,12 @@ source flow/load.tcl
 read_db $build/placed.odb
 read_constraints constraints/ife_flow.sdc
 source $platform/setRC.tcl
+
+# Estimate clock wires as routed
+# With the platform's clock wire RC, long clock nets came out up to 0.6 ns faster once routed than the tree
+# builder had estimated, and branches that it balanced ended up to 0.39 ns apart. With Metal5's RC the estimate
+# of the same tree gave each branch's extracted mean within 0.13 ns, and the differences within 0.06 ns.
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 source flow/report_sram.tcl

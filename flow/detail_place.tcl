@@ -33,8 +33,10 @@ puts "place: legalizing [llength [get_cells *]] instances"
 detailed_placement
 
 # Buffer the ports
-# The buffers of the south pins go to the mouth of the channel, from where they drive the 630 um to the pins.
-buffer_ports
+# The buffers of the south pins go to the mouth of the channel, from where they drive the 630 um to the pins. The
+# smallest buffer gave those outputs 1.2 ns of slew once routed, so outputs get a stronger one.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 pull_into_band $block $band_y0 $band_y1
 
 # Repair slew, capacitance and fanout

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
-read_db $build/route.odb
+read_db $build/repaired.odb
 
 # Fill the rows
 # Plain fill only, since decap cells break Metal1 spacing (M1.b) beside the routed wires.

@@ -17,7 +17,7 @@ FLOW_OPENROAD := $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl constraints/ife_func.sdc
 
 .PHONY: flow-synth flow-floorplan flow-scan flow-grid flow-global flow-stitch flow-place flow-timing
-.PHONY: flow-cts flow-grt flow-route flow-fill flow-gds power-sources
+.PHONY: flow-cts flow-grt flow-route flow-repair flow-fill flow-gds power-sources
 .PHONY: ci-flow check-modes floorplan-check early clean-flow
 
 flow-synth: $(FLOW_BUILD)/synth.v
@@ -84,8 +84,18 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/report_s
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/grt.odb flow/detail_route.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/detail_route.log flow/detail_route.tcl
 
+# Extraction of the routed design
+$(FLOW_BUILD)/route_slow.spef: $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_SETTINGS)
+	$(FLOW_ENV) FLOW_EXTRACT=route openroad -no_init -threads $(FLOW_THREADS) -exit \
+		-log $(FLOW_BUILD)/logs/extract_route.log flow/extract.tcl
+
+# Post-route repair
+$(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/route_slow.spef flow/post_route.tcl flow/report_sram.tcl $(FLOW_SETTINGS) \
+		constraints/ife_flow.sdc
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/post_route.log flow/post_route.tcl
+
 # Fill
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/route.odb flow/fill.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repaired.odb flow/fill.tcl $(FLOW_SETTINGS)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/fill.log flow/fill.tcl
 
 # GDS

@@ -63,21 +63,23 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set fanout_limit 8
 set hold_margin 0.06
 set repair_margin 20
+set output_buffer sg13g2_buf_4
 
 # Clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+set clock_wire_layer Metal5
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set cfg_delay_buffer sg13g2_buf_4
 set cfg_stage_delay 0.125
 
 # SRAM clock branch
-# The target is 0.15 ns above the plan's 1.0 ns. Routed wires take 0.02 to 0.16 ns off the advance that the clock
-# tree stage sees with estimated wires, and the clock report allows 0.9 to 1.2 ns. A branch buffer every 400 um
-# at most is estimated at 0.15 ns when the tap is chosen.
-set sram_advance 1.15
+# The target is the middle of the 0.9 to 1.2 ns that the clock report allows, a little above the plan's 1.0 ns.
+# With clock wires estimated on Metal5, the estimate follows the extracted latencies, so no allowance is made for
+# routing. A branch buffer every 400 um at most is estimated at 0.15 ns when the tap is chosen.
+set sram_advance 1.05
 set sram_advance_tolerance 0.06
 set sram_branch_buffer sg13g2_buf_8
 set sram_branch_span 400
@@ -88,3 +90,11 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Post-route repair
+# The routed wires are extracted with the kit's rules, and the capacitance is scaled by 1.12 for the slow corner
+# and 0.88 for the fast one, the maximum and minimum RC corners. The small margins cover the new wires.
+set extraction_scale {slow 1.12 fast 0.88}
+set post_route_margin 10
+set max_transition 1.2
+set post_route_hold_margin 0.01
