@@ -37,4 +37,4 @@ hold-share:
 # Layout picture for the README
 .PHONY: picture
 picture:
-	scripts/layout_picture build/flow/final.gds runs/layout.png
+	scripts/layout_picture build/flow/final.odb runs/layout.png runs/density.png
