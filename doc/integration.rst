@@ -1,77 +1,354 @@
 Integration notes
 =================
 
-The image fusion engine is delivered as one hard block, ``ife_top``, placed
-flat in the SoC behind the demosaic of the RGB-IR sensor. This page lists what
-you need to place it, feed it and time it at the top.
+The image fusion engine is delivered as one hard block, ``ife_top``, which you
+place flat in the SoC behind the demosaic of the RGB-IR sensor. It comes in two
+revisions from one frozen RTL. Rev A is the surveillance part. Rev B is the
+automotive stepping, made from rev A's routed database by an ECO that resizes
+cells and adds buffers to meet a larger hold uncertainty and a lower transition
+limit. The ECO leaves the outline, pins, macros, flops and the clock tree's
+topology as they are, so both revisions fit the same slot and the same
+top-level wiring.
+
+Neither revision is signed off yet. Rev A's last sign-off run (``signoff-2``)
+ended open, with a hold miss of 39 ps on 13 internal endpoints at the fast
+corner, six pins over the 1.2 ns transition limit, and the match of the
+netlist with the RTL. Rev B's figures come from its own sign-off run, and are
+marked below as to be measured. The views are built from each revision's
+routed database as it stands.
 
 Placement
 ---------
 
-Video input pins lie on the west edge and video output pins on the east edge.
-The register port, interrupt, clocks, resets and scan pins lie in the 80 um
-channel at the middle of the south edge. The north edge has no pins. Place the
-demosaic west of the block and leave a channel to the south for the register
-bus.
+===========================  ==================================================
+Item                         Value
+===========================  ==================================================
+Die                          4,226.40 x 2,816.10 um (11.90 mm2)
+Core                         4,216.80 x 2,808.54 um, 56% utilization
+Macros                       ten ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, in two
+                             rows along the north and south edges
+Signal layers                Metal1 to Metal5
+Power grid                   Metal5 and TopMetal1
+Left to the SoC              TopMetal2
+===========================  ==================================================
 
-Signals use Metal1 to Metal5 only. TopMetal1 carries the block's supply straps,
-which are its power pins. TopMetal2 is free for the SoC. Route your TopMetal2
-supply straps across the block so that they cross the TopMetal1 straps, and
-connect them there with vias. The block's IR budget assumes feed points where
-the straps cross.
+==================================  ==============================================  ==================
+Edge                                Ports                                           Pin layers
+==================================  ==============================================  ==================
+West                                ``s_axis_*`` (36 pins)                          Metal3
+East                                ``m_axis_*`` (28 pins)                          Metal3
+South, 80 um channel in the middle  ``s_axil_*``, ``irq``, clocks, resets, scan     Metal2, Metal4
+                                    (121 pins)
+North                               none
+==================================  ==============================================  ==================
+
+Every signal pin is a 0.20 x 0.72 um shape that touches the outline. Place the
+demosaic west of the block, route the video output from the east edge to the
+tone-mapping block, and leave a channel to the south for the register bus, the
+clocks and the test signals.
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole outline,
+except a clearance of one minimum spacing around each pin. Your router reaches
+the pins from outside the outline on their own layers, and can cross the block
+on TopMetal2 only.
 
 Clocks
 ------
 
-=============  ==============  ==============================================
-Clock          Period          Requirement
-=============  ==============  ==============================================
+=============  ==============  ================================================
+Clock          Period          Source
+=============  ==============  ================================================
 ``core_clk``   11.764 ns       85 MHz from the SoC's clock controller
-``cfg_clk``    23.528 ns       ``core_clk`` divided by two, rising edges aligned with every second
-                               ``core_clk`` rising edge
-=============  ==============  ==============================================
+``cfg_clk``    23.528 ns       the same source divided by two, with each rising
+                               edge on every second ``core_clk`` rising edge
+=============  ==============  ================================================
 
 The two clocks are timed as synchronous, and no synchronizer stands between
-them. The skew between the ``core_clk`` and ``cfg_clk`` pins of the block must
-stay within 150 ps at every corner, because the block's constraints allow
-exactly that much on every path between the two clocks. Balance the two
-branches of your tree to it.
+them. The SoC brings them to the block on separate branches of its tree, and
+the skew between the ``core_clk`` and ``cfg_clk`` pins must stay within 150 ps
+in either direction, at every corner and in both modes. The block's
+constraints add exactly this skew to the uncertainty of every path between the
+two clocks, which gives 0.50 ns for setup in both revisions and 0.19 ns (rev A)
+or 0.21 ns (rev B) for hold. Balance the two branches of your tree to it.
 
-In scan shift, drive both clock pins from one 20 MHz test clock, with
-``scan_en`` and ``test_mode`` high.
+Port budgets count from the mean arrival of each clock at the block's
+registers, not from its clock pin. Balance your tree to those registers, that
+is, bring each clock pin early by the block's insertion delay. The timing
+models give it as the rising-edge clock tree path of each clock pin.
+
+======================  ======================  ======================
+Insertion delay         Slow corner             Fast corner
+======================  ======================  ======================
+``core_clk``            1.962 to 3.286 ns       0.885 to 1.467 ns
+``cfg_clk``             3.530 to 3.583 ns       1.515 to 1.548 ns
+======================  ======================  ======================
+
+These figures are rev A's, from the models of the ``signoff-2`` database. The
+earliest ``core_clk`` sinks are the SRAM clock pins, which are clocked about
+1 ns ahead of the registers on a branch of their own. Rev B's insertion delays
+are to be measured, since its ECO may resize clock buffers.
 
 Resets
 ------
 
-``core_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
-inside the block through two-stage synchronizers. Hold each low for at least
-four cycles of its own clock, with that clock running. Either reset may be
-asserted alone. ``test_mode`` bypasses the synchronizers.
+``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released inside the block through a two-stage synchronizer on their own clock.
+Hold each low for at least four cycles of its own clock, with that clock
+running. Either reset may be asserted alone. The interface description gives
+the effect of each reset and the outcome of a reset during a transfer.
+
+The constraints bound the path from each reset pin to the first stage of its
+synchronizer to 5 ns and drop its hold check, because an asynchronous input
+cannot meet one. Drive the reset pins from your reset controller without a
+timing relation to either clock. In scan shift, ``test_mode`` bypasses the
+synchronizers, so the tester drives the resets directly and they are timed as
+ordinary inputs of the test clock.
 
 Port timing
 -----------
 
-The block was signed off with these budgets outside it, counted from the mean
+The block's sign-off assumes these budgets outside it, counted from the mean
 clock arrival at its registers. Every input is driven by ``sg13g2_buf_4`` and
-every output loads 15 fF.
+every output loads 15 fF, in both modes.
 
-==========================  ==========  ================  =================
-Ports                       Clock       Input delay, max  Output delay, max
-==========================  ==========  ================  =================
-``s_axis_*``                core_clk    4.7 ns            4.7 ns
-``m_axis_*``                core_clk    5.9 ns            5.9 ns
-``s_axil_*``, ``irq``       cfg_clk     10.6 ns           10.6 ns
-all ports in shift          test clock  20% of 50 ns      20% of 50 ns
-==========================  ==========  ================  =================
+============================  ==========  ======================  ======================
+Ports                         Clock       Input delay, max        Output delay, max
+============================  ==========  ======================  ======================
+``s_axis_*``                  core_clk    4.7 ns                  4.7 ns
+``m_axis_*``                  core_clk    5.9 ns                  5.9 ns
+``s_axil_*``, ``irq``         cfg_clk     10.6 ns                 10.6 ns
+``scan_in*``, ``scan_out*``   core_clk    2.353 ns (20%)          2.353 ns (20%)
+all ports in shift            test clock  10 ns (20% of 50 ns)    10 ns (20% of 50 ns)
+============================  ==========  ======================  ======================
 
-Every port that switches in functional mode is registered at the block's edge,
-and no combinational path runs from an input to an output.
+The minimum input and output delays are 0 ns. Every port that switches in
+functional mode is registered at the block's edge, and no combinational path
+runs from an input to an output.
+
+The functional models of rev A (``signoff-2`` database) give these arcs,
+measured from the clock pin, with the clock tree inside included. A negative
+setup time lets the data arrive after the clock edge at the pin. Each figure is
+the worst of its group, and the clock-to-output time is read at 15 fF.
+
+===========================  ======================  ============  ============
+Ports                        Arc                     Slow corner   Fast corner
+===========================  ======================  ============  ============
+``s_axis_*`` inputs          setup                   -1.222 ns     -0.700 ns
+                             hold                    2.089 ns      0.996 ns
+``s_axis_tready``            clock to output         4.531 ns      1.982 ns
+``m_axis_tready``            setup                   0.068 ns      -0.238 ns
+                             hold                    2.058 ns      1.051 ns
+``m_axis_*`` outputs         clock to output         4.519 ns      1.940 ns
+``s_axil_*`` inputs          setup                   -0.682 ns     -0.456 ns
+                             hold                    2.958 ns      1.293 ns
+``s_axil_*`` outputs, irq    clock to output         4.948 ns      2.057 ns
+``scan_in*``                 setup                   -1.433 ns     -0.794 ns
+                             hold                    2.334 ns      1.139 ns
+``scan_out*``                clock to output         4.459 ns      1.969 ns
+===========================  ======================  ============  ============
+
+Rev B's arcs are to be measured from its own models.
+
+Scan
+----
+
+=================  =====  ====================================================
+Port               Dir    Function
+=================  =====  ====================================================
+``scan_en``        in     shift enable, also the test enable of the clock gates
+``test_mode``      in     bypasses the reset synchronizers and holds every
+                          SRAM's memory enable off
+``scan_in[7:0]``   in     chain inputs
+``scan_out[7:0]``  out    chain outputs, not specified in functional mode
+=================  =====  ====================================================
+
+==========  ==============================  ==========================================
+Mode        Settings                        Clocks
+==========  ==============================  ==========================================
+func        ``scan_en`` = 0,                ``core_clk`` 11.764 ns, ``cfg_clk``
+            ``test_mode`` = 0               23.528 ns
+shift       ``scan_en`` = 1,                one 50 ns (20 MHz) test clock on both
+            ``test_mode`` = 1               clock pins
+==========  ==============================  ==========================================
+
+Tie ``scan_en`` and ``test_mode`` low in functional mode, since the functional
+constraints hold them at 0 by case analysis. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``. The eight chains are stitched by placement
+and balanced to within one flop. In rev A (``signoff-2`` database) chains 0
+and 1 hold 1,711 flops and the others 1,710. Chain 3 starts with the 90
+``cfg_clk`` flops, so ``scan_in[3]`` is captured on the ``cfg_clk`` tree, and
+then passes through a lockup latch to the ``core_clk`` tree. The 150 ps port
+skew holds in shift too, because the shift constraints add it between the two
+trees. The block's own scan shift simulation shifts every chain at 20 MHz
+(``signoff-2``).
+
+Shift never writes a macro, because ``test_mode`` holds the memory enables off.
+The macros' BIST pins are tied off inside the block, so the SoC cannot reach
+them. The block is delivered with the two modes above, and no constraints for
+a separate capture mode.
 
 Power
 -----
 
 The block has one supply, ``VDD`` at 1.2 V nominal, and one ground, ``VSS``.
-The block's static IR drop, from the TopMetal1 straps to the cells, is held
-within 3% of the supply, with the straps fed where the SoC's TopMetal2 straps
-cross them. The SoC's own drop down to those crossings adds to it, so budget
-your grid above the block for that sum.
+Its supply pins are vertical TopMetal1 straps, 6 um wide, over the whole core.
+
+==========  ===============================  =================================
+Net         TopMetal1 straps (centre x)      Feed points (y)
+==========  ===============================  =================================
+``VDD``     69.8 um + n x 90 um, 47 straps   13.6 um + n x 75.6 um
+``VSS``     24.8 um + n x 90 um, 47 straps   51.4 um + n x 75.6 um
+==========  ===============================  =================================
+
+Coordinates count from the block's lower-left corner. Run your TopMetal2
+supply straps horizontally across the block at a 75.6 um pitch, with ``VDD``
+and ``VSS`` alternating half a pitch apart, and connect them with vias where
+they cross the TopMetal1 straps of the same net. The block's IR drop analysis
+feeds each rail at exactly these crossings (1,786 points on ``VDD`` and 1,739
+on ``VSS``). If your straps lie elsewhere, the block's figure no longer
+applies.
+
+The static IR drop inside the block, from the crossings to the cells, is
+0.16% (1.9 mV) at 144 mW in rev A (``signoff-2``), with the activity of the
+testbench's sustained workload. The limit is 3% on each rail for the block and
+the SoC together, because their drops add, so budget your grid above the
+block for that sum. Rev B's power and drop are to be measured.
+
+Hand-off views
+--------------
+
+Run ``make handoff`` in the repository after ``make signoff``. It builds the
+views of both revisions from their routed databases and from the parasitics
+that sign-off extracted, and takes these inputs as they stand, so an edited
+script does not start the flow again. ``make handoff-reva`` and ``make
+handoff-revb`` build one revision, and ``make -j2 handoff`` builds both at
+once. A revision whose database, GDS, netlist, parasitics or constraints are
+missing makes the target fail with a list of the missing files.
+
+=============================  ==========================================  ============================================
+Variable                       Default                                     Meaning
+=============================  ==========================================  ============================================
+``HANDOFF_DIR``                ``build/handoff``                           output folder
+``HANDOFF_THREADS``            8                                           threads of each OpenROAD run
+``HANDOFF_BUILD_reva``         ``build/flow``                              rev A database, GDS and netlist
+``HANDOFF_PARASITICS_reva``    ``build/signoff/ife/parasitics``            rev A parasitics from sign-off
+``HANDOFF_SDC_reva_func``      ``constraints/ife_func.sdc``                rev A functional constraints
+``HANDOFF_SDC_reva_shift``     ``constraints/ife_shift.sdc``               rev A shift constraints
+``HANDOFF_BUILD_revb``         ``build/revb``                              rev B database, GDS and netlist
+``HANDOFF_PARASITICS_revb``    ``build/signoff/ife_revb/parasitics``       rev B parasitics from sign-off
+``HANDOFF_SDC_revb_func``      ``eco/ife_revb_func.sdc``                   rev B functional constraints
+``HANDOFF_SDC_revb_shift``     ``eco/ife_revb_shift.sdc``                  rev B shift constraints
+=============================  ==========================================  ============================================
+
+Each revision's views are written to ``build/handoff/reva/`` and
+``build/handoff/revb/``, under the same names, and the OpenROAD logs to
+``build/handoff/logs/``.
+
+============================  ====================================================================
+File                          Contents
+============================  ====================================================================
+``ife_top.gds``               layout, with the standard cells and SRAM macros merged
+``ife_top.lef``               abstract: outline, signal pins, supply pins on TopMetal1,
+                              obstructions on Metal1 to Metal5 and TopMetal1
+``ife_top.v``                 netlist without fill cells and supply pins
+``ife_top_slow.spef``         parasitics at the slow corner (maximum RC)
+``ife_top_typ.spef``          parasitics at the typical corner
+``ife_top_fast.spef``         parasitics at the fast corner (minimum RC)
+``ife_top_func_slow.lib``     timing model, functional mode, slow corner (1.08 V, 125 C)
+``ife_top_func_fast.lib``     timing model, functional mode, fast corner (1.32 V, -40 C)
+``ife_top_shift_slow.lib``    timing model, shift mode, slow corner
+``ife_top_shift_fast.lib``    timing model, shift mode, fast corner
+``ife_top_func.sdc``          functional constraints, as read on the routed block
+``ife_top_shift.sdc``         shift constraints, as read on the routed block
+``SHA256SUMS``                checksums of the files above
+============================  ====================================================================
+
+The parasitics are sign-off's own extraction. The constraints are written out
+by the timer after it has read the block's SDC on the routed database at both
+corners. Each port budget then names the register whose clock arrival is
+nearest the mean at both corners (``-reference_pin``), so the file reads
+without the procedures that the block's own SDC sources. Use it with the
+netlist and parasitics for block-level or flat timing. Read in OpenSTA one
+corner at a time, rev A's views give the worst slacks that sign-off reported in
+``signoff-2`` (setup +1.741 ns at the slow corner, hold -0.039 ns at the fast
+corner) and the same six slew misses.
+
+Each timing model is written by an OpenROAD run of its own, with one corner
+loaded, because with several corners loaded the fast model gets the slow
+clock-to-output. The models are written without the constraints' input driver,
+since the model would otherwise count the driver's delay into every input arc.
+Your own drivers are timed through the models' input capacitance. Each Liberty
+library is named after the revision, mode and corner
+(``ife_top_reva_func_slow``), and the cell is ``ife_top`` in every one.
+
+Before the timing models are written, the abstract is read back and compared
+with the routed database. The target fails unless the outline and every pin
+match the database, every signal pin lies on Metal2 to Metal5 and touches its
+edge, the supply pins lie on TopMetal1 only, the obstructions neither overlap
+each other nor lie over a pin, they leave open no more than the clearance
+around the pins, and nothing is drawn on TopMetal2.
+
+What a timing model leaves out
+------------------------------
+
+A timing model describes the block from its ports, so some effects are fixed
+or absent in it. Note the following when you time the SoC with it.
+
+* Internal paths, the SRAM read paths among them, are not in the model. They
+  are covered by the block's own sign-off.
+* The clock tree inside is a fixed insertion delay in every arc. It does not
+  follow your on-chip variation, and no clock reconvergence pessimism removal
+  is possible between your tree and the block's.
+* The model carries no derate. The block's sign-off applies 5% early and
+  late derates on cells and nets, and you must apply your own to the model's
+  arcs.
+* Clock uncertainty, including the 150 ps port skew, is not in the model.
+  Set it in your constraints.
+* Setup and hold times are single values. They do not vary with the slew at
+  the input pin.
+* Crosstalk delay and noise are not analysed, in the models or in the block's
+  sign-off. The timer takes the coupling capacitance of the parasitics to
+  ground.
+* Each model holds for its own mode. The functional models assume
+  ``scan_en`` and ``test_mode`` at 0, and the shift models at 1.
+
+Figures that rest on the SRAM views
+-----------------------------------
+
+The SRAM timing comes from the kit's Liberty views of
+``RM_IHPSG13_1P_2048x64_c2_bm_bist`` at the slow, typical and fast corners, and
+was not characterized by this project. The block's setup slack (+1.741 ns in
+``signoff-2``), which the SRAM read paths bind, the SRAM clock advance, the
+hold at the SRAM pins, and the power figure all rest on those views. The port
+arcs of the timing models do not, because every port is registered at the
+block's edge and no port path reaches a macro.
+
+Rev A and rev B
+---------------
+
+=================================  ==================================  ==================================
+Item                               Rev A                               Rev B
+=================================  ==================================  ==================================
+Part                               surveillance                        automotive, with an aging guard
+Database                           the flow's (``build/flow``)         ECO on rev A's routed database
+                                                                       (``build/revb``)
+Sign-off configuration             ``signoff/ife.toml``                ``signoff/ife_revb.toml``
+Constraints                        ``constraints/ife_func.sdc``,       ``eco/ife_revb_func.sdc``,
+                                   ``constraints/ife_shift.sdc``       ``eco/ife_revb_shift.sdc``
+Hold uncertainty                   0.04 ns                             0.06 ns
+Hold uncertainty between clocks    0.19 ns                             0.21 ns
+Setup uncertainty                  0.35 ns (0.50 ns between clocks)    0.35 ns (0.50 ns between clocks)
+Maximum transition                 1.2 ns                              0.75 ns, clock paths included
+Outline, pins, macros, flops       as built                            unchanged from rev A
+Clock tree                         as built                            same topology, buffers may be
+                                                                       resized
+Cells                              as built                            at most 4% added and 2% moved,
+                                                                       hold buffers under 8% of the
+                                                                       cell area
+Hand-off folder                    ``build/handoff/reva``              ``build/handoff/revb``
+Sign-off                           ``signoff-2``, open                 to be measured
+=================================  ==================================  ==================================
+
+The abstracts of the two revisions have the same outline and pins. Their GDS,
+netlists, parasitics and timing models differ, so use each revision's own set
+of views, and time rev B with its own models and constraints.
