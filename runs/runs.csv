@@ -21,3 +21,4 @@ cts-4,8260cb9,clock tree,1.205,0.000,0.031,,,1714118,frozen outline; 767 hold bu
 grt-3,8260cb9,global route,1.473,0.000,0.000,0,,1718977,frozen outline; SRAM advance 0.927 to 1.086 ns; 225 hold buffers
 route-2,c226003,detailed route,,,,0,0,1719195,frozen outline; 0 router markers; antennas repaired in two rounds
 signoff-2,c226003,sign-off,1.741,0.000,-0.039,0,0,1719195,frozen outline from a clean checkout; SIGNOFF OPEN (rtl slack electrical); 6 slew pins over 1.2 ns; DRC main and well clean; LVS pass; IR 0.16%
+repair-t2,90df708,post-route repair,1.741,0.000,0.011,,0,,trial on signoff-2's route.odb: extraction in its own session; no DRT-1010; 10 drivers upsized; 19 cells added; 0 pins over 1.2 ns
