@@ -30,9 +30,15 @@ xcheck-netlist: flow-synth
 test: model-check function formal ci-flow xcheck-netlist
 
 # Rebuild to GDS and run the full sign-off, outside CI
-signoff: signoff-flow
+# Rev B is built and signed off after rev A, even when rev A fails a check, and the target fails if either did.
+signoff:
+	failed=""; \
+	$(MAKE) signoff-flow || failed="$$failed rev-A"; \
+	$(MAKE) signoff-revb || failed="$$failed rev-B"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 include flow/flow.mk
 include formal/Makefile
 include scripts/checks.mk
+include eco/eco.mk
 include flow/handoff.mk

@@ -59,7 +59,7 @@ foreach net [$block getNets] {
 }
 
 # Upsize the drivers of nets near the slew limit
-# Only drivers are resized here. The resizer builds new nets on wire-load models once wires are extracted, and
+# Only drivers are resized here, or buffered where the kit has one size of the cell. The resizer builds new nets on wire-load models once wires are extracted, and
 # its fanout repair, which counts the antenna diodes, split a scan-enable net with its smallest buffer, which
 # then drove 2.5 mm of routed wire at 2.8 ns.
 proc slew_violators {limit} {
@@ -86,22 +86,41 @@ proc next_size {master} {
 }
 set slew_target [expr {$max_transition * (1 - $post_route_margin / 100.0)}]
 global_route -start_incremental
+set buffered 0
+set buffered_drivers {}
+set buffered_before 0
 for {set round 1} {$round <= 3} {incr round} {
-  set upsized 0
+  set drivers {}
   foreach name [slew_violators $slew_target] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set inst [get_cells -of_objects $driver]
-      set larger [next_size [get_property $inst ref_name]]
-      if {$larger ne ""} {
-        replace_cell $inst $larger
-        incr upsized
-      }
+      dict set drivers [get_full_name $driver] $driver
     }
   }
-  puts "post-route: slew round $round, $upsized drivers upsized"
-  if {!$upsized} break
+  set upsized 0
+  foreach driver [dict values $drivers] {
+    set inst [get_cells -of_objects $driver]
+    set larger [next_size [get_property $inst ref_name]]
+    if {$larger ne ""} {
+      replace_cell $inst $larger
+      incr upsized
+      continue
+    }
+
+    # Buffer the net at a driver that comes in one size only
+    # The new net keeps the old net's extracted wire until it is routed, so a buffered net is not visited again.
+    if {[dict exists $buffered_drivers [get_full_name $driver]]} continue
+    dict set buffered_drivers [get_full_name $driver] 1
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    incr buffered
+    insert_buffer -buffer_cell $slew_buffer -net [get_full_name [get_nets -of_objects $driver]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name post_route_slew_$buffered -net_name post_route_slew_net_$buffered
+  }
+  puts "post-route: slew round $round, $upsized drivers upsized, $buffered nets buffered so far"
+  if {!$upsized && $buffered == $buffered_before} break
+  set buffered_before $buffered
 }
 set_max_transition $max_transition [current_design]
 

@@ -97,4 +97,5 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_scale {slow 1.12 fast 0.88}
 set post_route_margin 10
 set max_transition 1.2
+set slew_buffer sg13g2_buf_4
 set post_route_hold_margin 0.01
