@@ -74,7 +74,8 @@ signoff-revb:
 	$(MAKE) utilization UTILIZATION_DB=$(ECO_BUILD)/final.odb || failed="$$failed utilization"; \
 	$(MAKE) clock-report CLOCK_DB=$(ECO_BUILD)/final.odb \
 		CLOCK_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-		CLOCK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || failed="$$failed clock-report"; \
+		CLOCK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+		CLOCK_SDC_PREFIX=eco/ife_revb || failed="$$failed clock-report"; \
 	$(MAKE) hold-share HOLD_DB=$(ECO_BUILD)/final.odb HOLD_BEFORE=$(ECO_START) || failed="$$failed hold-share"; \
 	if [ -n "$$failed" ]; then echo "signoff-revb: failed:$$failed"; exit 1; fi; \
 	echo "signoff-revb: every project check passed, and the sign-off verdict is above"

@@ -7,6 +7,7 @@ UTILIZATION_FROZEN ?= 1
 CLOCK_DB ?= build/ife/final.odb
 CLOCK_SPEF_SLOW ?= build/signoff/ife/parasitics/slow_1p08V_125C.spef
 CLOCK_SPEF_FAST ?= build/signoff/ife/parasitics/fast_1p32V_m40C.spef
+CLOCK_SDC_PREFIX ?= constraints/ife
 HOLD_DB ?= build/ife_revb/final.odb
 HOLD_BEFORE ?=
 
@@ -28,7 +29,7 @@ utilization:
 
 # Insertion, skew, SRAM clock advance and clock slew
 clock-report:
-	scripts/clock_report $(CLOCK_DB) $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST)
+	scripts/clock_report $(CLOCK_DB) $(CLOCK_SPEF_SLOW) $(CLOCK_SPEF_FAST) $(CLOCK_SDC_PREFIX)
 
 # Hold buffer share of rev B
 hold-share:
