@@ -108,6 +108,26 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {!$split} break
   puts "clock: split $split clock nets over the fanout limit"
 }
+
+# Buffer sinks far from their driver
+# The tree builder leaves a few sinks on an upper net of the tree. One 765 um from its driver had 192 ps of clock
+# slew at the typical corner, so a sink beyond the buffer distance gets a buffer half way.
+set far_sinks 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu $cts_buffer_distance]} continue
+  incr far_sinks
+  insert_buffer -buffer_cell $far_sink_buffer -load_pins [sta::find_pin [$inst getName]/CLK] \
+    -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+    -buffer_name clock_far_$far_sinks -net_name clock_far_net_$far_sinks
+}
+puts "clock: buffered $far_sinks sinks more than $cts_buffer_distance um from their driver"
 global_connect
 estimate_parasitics -placement
 detailed_placement

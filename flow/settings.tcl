@@ -70,6 +70,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
 set clock_wire_layer Metal5
+set far_sink_buffer sg13g2_buf_4
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set cfg_delay_buffer sg13g2_buf_4
