@@ -215,3 +215,63 @@ dependencies allow. These faults were found:
      - The plan carries the sections Pipeline and schedule, Memory map and
        Floorplan.
      - none (documentation)
+
+Closure of rev A
+----------------
+
+The routed design of ``signoff-2`` was read against the sign-off report, and
+each open class was traced to its cause. These findings changed the flow or
+the RTL after freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A repair on the saved routed database stopped the detailed router with
+       DRT-1010 on 46 nets that end on SRAM pins. Extraction in the same
+       session had reordered each wire into one path, and the router reads a
+       turn into the flush end of a pin jog as one diagonal segment.
+     - high
+     - Extraction runs in a session of its own, and the post-route stage reads
+       the router's own wires and the SPEFs.
+     - ``repair-t2``, ``signoff-3``
+   * - C2
+     - Hold missed by 0.039 ns from ``u_reduce_wg1.value[9]`` to
+       ``u_blend_b1.weight_1[9]``, whose clock branches were 0.33 ns apart at
+       the fast corner. The tree builder had estimated long clock nets up to
+       0.6 ns slower than they routed, so the branches that it balanced drifted
+       apart by up to 0.39 ns.
+     - medium
+     - Clock wires are estimated with Metal5's resistance and capacitance.
+     - ``signoff-3``
+   * - C3
+     - Six pins over the 1.2 ns slew limit: outputs in the south channel
+       driven by ``sg13g2_buf_1`` over 630 um, and a ``sg13g2_nor2_1`` placed
+       336 um from its load.
+     - medium
+     - Outputs are buffered with ``sg13g2_buf_4``, and the post-route stage
+       upsizes or buffers the drivers of nets over 90% of the limit on
+       extracted wires.
+     - ``repair-t2``, ``signoff-3``
+   * - C4
+     - The resizer's fanout repair after routing counted antenna diodes as
+       loads and split the scan-enable tree with a ``sg13g2_buf_1``, which then
+       drove 2.5 mm at 2.8 ns.
+     - medium
+     - After routing, slew is repaired by drivers only, never by
+       ``repair_design``, in rev A's post-route stage and in the rev B ECO.
+     - ``repair-t2``
+   * - C5
+     - 470 points of the RTL match were unproved. Synthesis had merged
+       registers that always held equal values and removed reset-less
+       registers with constant inputs.
+     - medium
+     - The RTL states those registers as constants or drops the copies, and
+       the pack registers at each macro's pins are kept by a synthesis hook.
+     - ``signoff-3`` (rtl)

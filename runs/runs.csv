@@ -22,3 +22,7 @@ grt-3,8260cb9,global route,1.473,0.000,0.000,0,,1718977,frozen outline; SRAM adv
 route-2,c226003,detailed route,,,,0,0,1719195,frozen outline; 0 router markers; antennas repaired in two rounds
 signoff-2,c226003,sign-off,1.741,0.000,-0.039,0,0,1719195,frozen outline from a clean checkout; SIGNOFF OPEN (rtl slack electrical); 6 slew pins over 1.2 ns; DRC main and well clean; LVS pass; IR 0.16%
 repair-t2,90df708,post-route repair,1.741,0.000,0.011,,0,,trial on signoff-2's route.odb: extraction in its own session; no DRT-1010; 10 drivers upsized; 19 cells added; 0 pins over 1.2 ns
+cts-5,90df708,clock tree,1.374,0.000,0.039,,,,trial on signoff-2's placement with clock wires estimated on Metal5; routed and extracted: branch means 3.121 to 3.362 ns; register skew 0.39 ns at slow
+signoff-3,b5d6a12,sign-off,2.029,0.000,0.013,0,0,1652726,clean checkout; SIGNOFF FAIL: electrical (one net at 1.272 ns) and clocks (192 ps at one sink); rtl equiv slack drc lvs ir pass; hold cells 0.37%
+repair-t3,cae52f1,post-route repair,2.029,0.000,0.013,,0,,trial on signoff-3's route.odb: 4 drivers upsized and 2 nets buffered; no pin over 1.2 ns
+eco-t1,cae52f1,rev B ECO,2.037,0.000,0.021,,0,,trial on signoff-3's final.odb at rev B's limits: 126 cells added, 147 resized, 58 moved; no pin over 0.75 ns; worst clock slew 0.602 ns
