@@ -240,7 +240,7 @@ the RTL after freeze.
      - high
      - Extraction runs in a session of its own, and the post-route stage reads
        the router's own wires and the SPEFs.
-     - ``repair-t2``, ``signoff-3``
+     - ``repair-t2``, ``signoff-4``
    * - C2
      - Hold missed by 0.039 ns from ``u_reduce_wg1.value[9]`` to
        ``u_blend_b1.weight_1[9]``, whose clock branches were 0.33 ns apart at
@@ -249,7 +249,7 @@ the RTL after freeze.
        apart by up to 0.39 ns.
      - medium
      - Clock wires are estimated with Metal5's resistance and capacitance.
-     - ``signoff-3``
+     - ``signoff-4``
    * - C3
      - Six pins over the 1.2 ns slew limit: outputs in the south channel
        driven by ``sg13g2_buf_1`` over 630 um, and a ``sg13g2_nor2_1`` placed
@@ -258,7 +258,7 @@ the RTL after freeze.
      - Outputs are buffered with ``sg13g2_buf_4``, and the post-route stage
        upsizes or buffers the drivers of nets over 90% of the limit on
        extracted wires.
-     - ``repair-t2``, ``signoff-3``
+     - ``repair-t2``, ``signoff-4``
    * - C4
      - The resizer's fanout repair after routing counted antenna diodes as
        loads and split the scan-enable tree with a ``sg13g2_buf_1``, which then
@@ -274,4 +274,4 @@ the RTL after freeze.
      - medium
      - The RTL states those registers as constants or drops the copies, and
        the pack registers at each macro's pins are kept by a synthesis hook.
-     - ``signoff-3`` (rtl)
+     - ``signoff-3``, ``signoff-4`` (rtl)

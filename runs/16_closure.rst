@@ -3,7 +3,8 @@ Closure of rev A
 
 ``signoff-2`` left three classes open: hold at the fast corner, slew, and the
 match with the RTL. Each was traced to its cause, and the fixes were judged
-in two clean runs: ``signoff-3`` (b5d6a12) and ``signoff-4`` (eff5da7).
+in two clean runs: ``signoff-3`` (b5d6a12) and ``signoff-4`` (eff5da7), which
+signed off rev A.
 
 Hold at the fast corner
 -----------------------
@@ -109,7 +110,8 @@ Worst hold             -0.062 ns    -0.078 ns    -0.001 ns    -0.078 ns
 Pins over 0.75 ns      660          0            660          0
 =====================  ===========  ===========  ===========  ===========
 
-No clock pin was over 0.75 ns (worst 0.630 ns). Rev B may add 4% and move 2%
+No clock pin was over 0.75 ns on that database (worst 0.630 ns), but see
+``signoff-4`` below. Rev B may add 4% and move 2%
 of rev A's instances, about 3,800 and 1,900. Hold needs one cell per failing
 endpoint at most and slew one buffer or a resize per net, so the repair fits
 with room to spare, and rev A's stages were left as they are. The ECO on the
@@ -130,3 +132,50 @@ did every project check: xcheck, scan-shift, utilization (55.47%),
 clock-report (SRAM clock pins 1.167 ns ahead of the registers) and
 hold-share (0.37%). Setup WNS was +2.029 ns at the slow corner, hold WNS
 +0.013 ns at the slow corner and +0.013 ns at the fast one.
+
+``signoff-4`` ran ``make signoff SIGNOFF_ARGS=--record`` from a clean
+checkout of eff5da7, which builds both revisions, and gave rev A:
+
+.. code-block:: none
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  rtl          6 of 6 items passed
+   SIGNOFF PASS ife: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   signoff: every project check passed, and the sign-off verdict is above
+
+=================================  ==================  ==================  ==================
+Figure                             ``signoff-2``       ``signoff-3``       ``signoff-4``
+=================================  ==================  ==================  ==================
+Verdict                            OPEN                FAIL                PASS
+Setup WNS, slow                    +1.741 ns           +2.029 ns           +1.964 ns
+Hold WNS, slow                     +0.002 ns           +0.013 ns           +0.072 ns
+Hold WNS, fast                     -0.039 ns           +0.013 ns           +0.013 ns
+Worst slew, slow                   1.306 ns            1.272 ns            1.054 ns
+Worst clock slew at a sink, typ    below 150 ps        192 ps              94 ps
+``core_clk`` skew, slow / fast     0.543 / 0.269 ns    0.425 / 0.180 ns    0.514 / 0.250 ns
+SRAM clock advance, slow           0.953 ns            1.167 ns            1.189 ns
+Hold cells                         992 (0.94%)         371 (0.37%)         429 (0.42%)
+Unproved RTL points                470                 0                   0
+Logic cells                        68,906              65,086              65,086
+Utilization                        56.03%              55.47%              55.48%
+=================================  ==================  ==================  ==================
+
+The post-route stage of ``signoff-4`` upsized 4 drivers, buffered 2 nets,
+added 4 hold buffers and routed 24 nets again (6 cells added, 4 resized).
+Before it, the extraction showed two nets over the slew limit (worst
+1.315 ns) and hold at -0.067 ns on two scan paths into ``u_shadow`` at the
+slow corner.
+
+The skew of ``signoff-4`` is larger than that of ``signoff-3``, since the
+buffers of the far sinks add a stage to 20 sinks, and the SRAM advance of
+1.189 ns lies 11 ps inside the window of the clock report. Both are
+weaknesses to work on, and neither fails a limit.
+
+The worst clock-tree pin at the slow corner is the input of the first buffer
+after the ``u_shadow`` clock gate, 0.831 ns in ``signoff-4``. The gate, an
+``sg13g2_slgcp_1`` that comes in one size, drives that buffer 513 um away.
+This is within rev A's 1.2 ns, but over rev B's 0.75 ns, and rev B may not
+add a cell to the clock tree. Rev A's clock tree stage has to place the first
+buffer of each gated branch next to its gate to leave rev B that room.

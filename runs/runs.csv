@@ -26,3 +26,4 @@ cts-5,90df708,clock tree,1.374,0.000,0.039,,,,trial on signoff-2's placement wit
 signoff-3,b5d6a12,sign-off,2.029,0.000,0.013,0,0,1652726,clean checkout; SIGNOFF FAIL: electrical (one net at 1.272 ns) and clocks (192 ps at one sink); rtl equiv slack drc lvs ir pass; hold cells 0.37%
 repair-t3,cae52f1,post-route repair,2.029,0.000,0.013,,0,,trial on signoff-3's route.odb: 4 drivers upsized and 2 nets buffered; no pin over 1.2 ns
 eco-t1,cae52f1,rev B ECO,2.037,0.000,0.021,,0,,trial on signoff-3's final.odb at rev B's limits: 126 cells added, 147 resized, 58 moved; no pin over 0.75 ns; worst clock slew 0.602 ns
+signoff-4,eff5da7,sign-off,1.964,0.000,0.013,0,0,1654034,clean checkout of both revisions; rev A SIGNOFF PASS (28 passed) and every project check passed; post-route: 6 cells added 4 resized; hold cells 0.42%; worst slew 1.054 ns
