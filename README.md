@@ -9,18 +9,16 @@ flat, with `LEVELS = 2`.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed database of run `signoff-3`: the two macro rows
+The picture shows the routed database of run `signoff-4`: the two macro rows
 at the north and south edges, the placed cells in the band between them, and
 the pins on the west, east and south edges (`runs/density.png` gives the cell
 density of the band).
 
-**The block is not signed off.** The last clean run, `signoff-3`
-(b5d6a12, `runs/16_closure.rst`), ended in SIGNOFF FAIL on two items: one
-net at 1.272 ns against the 1.2 ns slew limit, and one register's clock pin at
-192 ps against 150 ps. Both causes are fixed in the flow since (a net driven
-by a cell that comes in one size is now buffered, and clock sinks far from
-their driver get a buffer), and the next clean run of both revisions judges
-them. Every other check and every project check passed in `signoff-3`.
+**Rev A is signed off; rev B is not.** `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of eff5da7 (run `signoff-4`, `runs/16_closure.rst`)
+gave SIGNOFF PASS for rev A (`ife`), and every project check passed. The same
+run then built rev B with the ECO; its sign-off was still running when these figures were written, so rev B is measured here only by the ECO's trial `eco-t1` on the database of `signoff-3`. Release 1.0 is not made yet,
+since it needs both revisions signed off from one commit.
 
 ## Targets
 
@@ -28,56 +26,60 @@ Rev A is the block as the flow builds it. Rev B is the automotive stepping,
 made from rev A's routed database by the ECO in `eco/`, with the
 specification's tighter hold uncertainty and transition limit.
 
-| Target | Required | Measured | Run |
+| Target | Required | Rev A | Rev B |
 | --- | --- | --- | --- |
-| Throughput | 1 pixel per clock in active lines | 1.0000 | `signoff-3` (bench `workload`) |
-| Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | `signoff-3` |
-| Output pixels | bit-exact with the model | 15 of 15 bench runs pass | `signoff-3` |
-| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +2.029 ns | `signoff-3` |
-| Hold, rev A, 40 ps uncertainty (190 ps between clocks) | >= 0 | +0.013 ns at the slow and the fast corner | `signoff-3` |
-| Maximum transition, rev A | 1.2 ns | 1.272 ns on one net; buffered since, none over in trial `repair-t3` | `signoff-3`, `repair-t3` |
-| Clock slew at register pins (typical corner) | 150 ps | 192 ps at one sink; far sinks buffered since | `signoff-3` |
-| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.167 ns | `signoff-3` |
-| Utilization (cells and macros over core) | 56% | 55.47%, fill left out | `signoff-3` |
-| Outline | about 1.5:1 at 56% | core 4,216.80 x 2,808.54 um, die 4,226.40 x 2,816.10 um (11,901,965 um2) | `signoff-3` |
-| Pin edges, layers, scan | video in west, video out east, rest south; Metal1 to Metal5; 8 chains | met, 8 chains of 1,669 or 1,670 flops | floorplan check in CI |
-| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 142 mW | `signoff-3` |
-| Hold cells | | 371, 0.37% of the cell area | `signoff-3` |
-| Rev B hold, 60 ps uncertainty (210 ps between clocks) | >= 0 | +0.021 ns at the fast corner, +0.054 ns at the slow | trial `eco-t1` |
-| Rev B maximum transition | 0.75 ns | no pin over; worst clock-tree pin 0.602 ns | trial `eco-t1` |
-| Rev B cells added and moved | at most 4% and 2% of rev A's instances | 0.13% and 0.07% | trial `eco-t1` |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | `signoff-3` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20, one survivor (see below) | `signoff-3` |
-| DRC, LVS | clean | clean (main and well decks; extra decks left out) | `signoff-3` |
-| Cells | about 32,000 | 65,086 logic cells, 13,358 registers | `signoff-3` |
+| Throughput | 1 pixel per clock in active lines | 1.0000 | same RTL |
+| Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | same RTL |
+| Output pixels | bit-exact with the model | 15 of 15 bench runs pass | same RTL |
+| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.964 ns | +2.037 ns (trial) |
+| Hold, 40 ps (rev A) or 60 ps (rev B) uncertainty, 190 or 210 ps between clocks | >= 0 at slow and fast | +0.072 ns slow, +0.013 ns fast | +0.054 ns slow, +0.021 ns fast (trial) |
+| Maximum transition | 1.2 ns (rev A), 0.75 ns (rev B) | 1.054 ns | no pin over 0.75 ns (trial); one clock pin at 0.831 ns in `signoff-4`'s rev A |
+| Clock slew at register pins (typical corner) | 150 ps | 94 ps | not measured |
+| Hold cells | under 8% of the cell area (rev B) | 429, 0.42% | +0.054 ns slow, +0.021 ns fast (trial)SHARE |
+| Cells added and moved by the ECO | at most 4% and 2% of rev A's instances | | 0.13% added, 0.06% moved (trial) |
+| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.189 ns | not measured |
+| Utilization (cells and macros over core) | 56% | 55.48%, fill left out | not measured |
+| Outline | about 1.5:1 at 56% | core 4,216.80 x 2,808.54 um, die 4,226.40 x 2,816.10 um (11,901,965 um2) | unchanged |
+| Pin edges, layers, scan | video in west, video out east, rest south; Metal1 to Metal5; 8 chains | met, 8 chains of 1,669 or 1,670 flops | unchanged |
+| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 142 mW | not measured |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20, one survivor (see below) | same RTL |
+| DRC, LVS | clean | clean (main and well decks; extra decks left out) | not measured |
+| Cells | about 32,000 | 65,086 logic cells, 13,358 registers | same netlist plus the ECO's buffers |
 
-The run names refer to `runs/runs.csv`, and each run that decided something
-has a record in `runs/`. The trials ran on the databases of the named
-sign-off runs with the scripts of their commits; they are not sign-off runs.
+Rev A's figures come from `signoff-4`, rev B's from the trial `eco-t1` (`runs/17_revb_eco.rst`). The run names
+refer to `runs/runs.csv`, and each run that decided something has a record in
+`runs/`.
 
 ## Closed and open
 
 Closed: the specification and reference model, the RTL at full size (ten
 macros, 1280-pixel lines, `LEVELS = 2`), the testbench with fifteen runs and
 mutants, the formal proofs, the constraints of both modes, the flow to GDS on
-the frozen outline with a repair stage on extracted wires, and the match of
-the layout with the RTL. The RTL was frozen at 17546f6 and changed once since,
-for the registers that the RTL match could not pair (`runs/16_closure.rst`).
+the frozen outline with a repair stage on extracted wires, the sign-off of
+rev A, the rev B ECO and the hand-off views. The RTL was frozen at 17546f6 and
+changed once since, for the registers that the RTL match could not pair
+(`runs/16_closure.rst`).
 
 Open:
 
-- The sign-off of both revisions from one clean checkout, and with it
-  release 1.0. Rev B has been built and measured only as a trial.
+- The sign-off of rev B. On `signoff-4`'s rev A the first buffer after the
+  `u_shadow` clock gate sees 0.831 ns at the slow corner, over rev B's
+  0.75 ns, and rev B may only resize clock cells. The gate comes in one size
+  and drives that buffer 513 um away, so rev A's clock tree stage has to put
+  the first buffer of each gated branch next to its gate.
+- Release 1.0, which needs both revisions signed off by one run of one commit.
 - The cell count is twice the planned 32,000 cells (65,086 logic cells). Most
   of the difference is flip-flops (13,358 against about 9,000), in the line
   stores' prefetch words and the level-0 pixel delays.
 - At `LEVELS = 3` the netlist has 105,727 logic cells, more than sign-off
   allows, so the block is built with two levels.
 - One mutant survives (`ife_port.sv`, reader 2 of the M2 port stuck out of
-  the valid logic). A formal proof shows the plan rows that its readers
-  follow are paired, but the proof that the mutant is unreachable at the port
-  did not converge, and no test catches it.
-- The SRAM clock advance of 1.167 ns is close to the 1.2 ns end of its window.
+  the valid logic). A formal proof shows that the plan rows its readers follow
+  are paired, but the proof that the mutant is unreachable at the port did
+  not converge, and no test catches it.
+- The SRAM clock advance of 1.189 ns is 11 ps inside the end of its window,
+  and the register skew of `core_clk` is 0.514 ns at the slow corner.
 - The extra DRC decks are left out of sign-off, as at a release of this size.
   Decks 1, 2, 3 and 5 were clean in `signoff-1`, and decks 0 and 4 did not
   finish in an hour.
