@@ -48,5 +48,51 @@ extraction the second pass found 12 drivers still over 90% of the limit
 keep their old extracted wire until they are rerouted, so each pass visits
 them once.
 
-Not run in the trial: sign-off of rev B. ``make signoff`` now builds and signs
-off rev B after rev A, and that run's figures go in the README.
+Sign-off in ``signoff-4``
+-------------------------
+
+``signoff-4`` (a clean checkout of eff5da7) built rev B from its own rev A
+and signed it off. Rev B failed two items, both set by rev A's clock tree:
+
+.. code-block:: none
+
+   FAIL  frozen       5 of 6 items passed
+         fail clock_tree: 2 changes: clkbuf_0_u_shadow.shadow_clk (was sg13g2_buf_16 on
+         u_shadow.u_shadow_gate.u_cell.GCLK ..., is sg13g2_buf_16 on eco_repair_slew_2740930.X ...),
+         eco_repair_slew_2740930 (added)
+   SIGNOFF FAIL ife_revb (not signed off): 28 passed; failed: frozen
+   clock_report: func slow: FAIL SRAM clock pins 1.968 ns, spread 0.153 ns, 1.204 ns ahead of
+         the core_clk registers, window 0.9 to 1.2 ns
+
+The ``u_shadow`` clock gate, an ``sg13g2_slgcp_1`` that comes in one size,
+drives its first buffer 513 um away at 0.824 ns. The ECO's transition repair
+buffered that net at the gate, which met 0.75 ns but changed the clock tree,
+and rev B must keep rev A's tree. Rev A's SRAM advance of 1.189 ns left
+11 ps to the end of the clock report's window, and the ECO's changes took
+rev B 4 ps past it. Both are fixed in rev A's clock tree stage: the first
+buffer of each gated branch goes next to its gate, and the SRAM advance
+target comes down from 1.05 ns. Neither is done yet.
+
+=================================  ==================  ==================
+Figure                             rev A               rev B
+=================================  ==================  ==================
+Setup WNS, slow                    +1.964 ns           +2.020 ns
+Hold WNS, slow / fast              +0.072 / +0.013 ns  +0.108 / +0.021 ns
+Hold uncertainty                   0.04 ns             0.06 ns
+Worst slew, slow                   1.054 ns            0.675 ns
+Clock slew at sinks, typical       94 ps               94 ps
+Cells added / resized / moved                          122 / 148 / 59
+Shares of rev A's instances                            0.13% / 0.06%
+Hold cells (hold-share check)      429, 0.42%          122, 0.11%
+Nets rerouted                                          731
+SRAM advance, slow                 1.189 ns            1.204 ns
+Static IR drop                     0.163%              0.164%
+Verdict                            PASS                FAIL (frozen)
+=================================  ==================  ==================
+
+Every other sign-off check of rev B passed, among them ``slack``,
+``electrical``, ``equiv``, ``rtl``, DRC, LVS and the goals on cells added and
+moved, and so did its xcheck, scan-shift, utilization (55.50%) and
+hold-share. The ECO's own final report showed the buffered ``u_shadow`` net
+still at 0.824 ns, against 0.675 ns worst in sign-off's extraction, so that
+report reads at least one rerouted net wrongly. This is not understood yet.

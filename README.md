@@ -17,8 +17,11 @@ density of the band).
 **Rev A is signed off; rev B is not.** `make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of eff5da7 (run `signoff-4`, `runs/16_closure.rst`)
 gave SIGNOFF PASS for rev A (`ife`), and every project check passed. The same
-run then built rev B with the ECO; its sign-off was still running when these figures were written, so rev B is measured here only by the ECO's trial `eco-t1` on the database of `signoff-3`. Release 1.0 is not made yet,
-since it needs both revisions signed off from one commit.
+run then built rev B with the ECO and gave SIGNOFF FAIL for `ife_revb` on one
+item, the frozen clock tree, and rev B's clock report failed on the SRAM clock
+advance by 4 ps (`runs/17_revb_eco.rst`). Both come from rev A's clock tree,
+and both stand in `signoff/pending`. Release 1.0 is not made, since it needs
+both revisions signed off by one run.
 
 ## Targets
 
@@ -31,24 +34,23 @@ specification's tighter hold uncertainty and transition limit.
 | Throughput | 1 pixel per clock in active lines | 1.0000 | same RTL |
 | Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | same RTL |
 | Output pixels | bit-exact with the model | 15 of 15 bench runs pass | same RTL |
-| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.964 ns | +2.037 ns (trial) |
-| Hold, 40 ps (rev A) or 60 ps (rev B) uncertainty, 190 or 210 ps between clocks | >= 0 at slow and fast | +0.072 ns slow, +0.013 ns fast | +0.054 ns slow, +0.021 ns fast (trial) |
-| Maximum transition | 1.2 ns (rev A), 0.75 ns (rev B) | 1.054 ns | no pin over 0.75 ns (trial); one clock pin at 0.831 ns in `signoff-4`'s rev A |
-| Clock slew at register pins (typical corner) | 150 ps | 94 ps | not measured |
-| Hold cells | under 8% of the cell area (rev B) | 429, 0.42% | +0.054 ns slow, +0.021 ns fast (trial)SHARE |
-| Cells added and moved by the ECO | at most 4% and 2% of rev A's instances | | 0.13% added, 0.06% moved (trial) |
-| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.189 ns | not measured |
-| Utilization (cells and macros over core) | 56% | 55.48%, fill left out | not measured |
+| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.964 ns | +2.020 ns |
+| Hold, 40 ps (rev A) or 60 ps (rev B) uncertainty, 190 or 210 ps between clocks | >= 0 at slow and fast | +0.072 ns slow, +0.013 ns fast | +0.108 ns slow, +0.021 ns fast |
+| Maximum transition | 1.2 ns (rev A), 0.75 ns (rev B) | 1.054 ns | 0.675 ns |
+| Clock slew at register pins (typical corner) | 150 ps | 94 ps | 94 ps |
+| Hold cells | under 8% of the cell area (rev B) | 429, 0.42% | 122 cells added by the ECO, 0.11% |
+| Cells added and moved by the ECO | at most 4% and 2% of rev A's instances | | 0.13% added (122), 0.06% moved (59), 148 resized |
+| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.189 ns | 1.204 ns, 4 ps over |
+| Utilization (cells and macros over core) | 56% | 55.48%, fill left out | 55.50% |
 | Outline | about 1.5:1 at 56% | core 4,216.80 x 2,808.54 um, die 4,226.40 x 2,816.10 um (11,901,965 um2) | unchanged |
 | Pin edges, layers, scan | video in west, video out east, rest south; Metal1 to Metal5; 8 chains | met, 8 chains of 1,669 or 1,670 flops | unchanged |
-| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 142 mW | not measured |
+| Static IR drop | 3% per rail | 0.16% (1.95 mV) at 142 mW | 0.16% (1.97 mV) at 142 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20, one survivor (see below) | same RTL |
-| DRC, LVS | clean | clean (main and well decks; extra decks left out) | not measured |
+| DRC, LVS | clean | clean (main and well decks; extra decks left out) | clean |
 | Cells | about 32,000 | 65,086 logic cells, 13,358 registers | same netlist plus the ECO's buffers |
 
-Rev A's figures come from `signoff-4`, rev B's from the trial `eco-t1` (`runs/17_revb_eco.rst`). The run names
-refer to `runs/runs.csv`, and each run that decided something has a record in
+Rev A's and rev B's figures come from `signoff-4`. The run names refer to `runs/runs.csv`, and each run that decided something has a record in
 `runs/`.
 
 ## Closed and open
@@ -63,11 +65,13 @@ changed once since, for the registers that the RTL match could not pair
 
 Open:
 
-- The sign-off of rev B. On `signoff-4`'s rev A the first buffer after the
-  `u_shadow` clock gate sees 0.831 ns at the slow corner, over rev B's
-  0.75 ns, and rev B may only resize clock cells. The gate comes in one size
-  and drives that buffer 513 um away, so rev A's clock tree stage has to put
-  the first buffer of each gated branch next to its gate.
+- The sign-off of rev B. The `u_shadow` clock gate, which the kit has in one
+  size, drives its first buffer 513 um away at 0.824 ns, over rev B's
+  0.75 ns. The ECO buffered that net at the gate, which met the limit but
+  changed rev A's clock tree, and rev A's SRAM clock advance (1.189 ns) left
+  rev B 4 ps past the window. Rev A's clock tree stage has to place the first
+  buffer of each gated branch next to its gate and aim the SRAM advance
+  lower, and then both revisions need one new run.
 - Release 1.0, which needs both revisions signed off by one run of one commit.
 - The cell count is twice the planned 32,000 cells (65,086 logic cells). Most
   of the difference is flip-flops (13,358 against about 9,000), in the line
