@@ -96,3 +96,9 @@ moved, and so did its xcheck, scan-shift, utilization (55.50%) and
 hold-share. The ECO's own final report showed the buffered ``u_shadow`` net
 still at 0.824 ns, against 0.675 ns worst in sign-off's extraction, so that
 report reads at least one rerouted net wrongly. This is not understood yet.
+
+``make handoff`` in the same checkout, after the run, built the views of both
+revisions in ``build/handoff/reva`` and ``build/handoff/revb`` (GDS, LEF,
+netlist, SPEF of three RC corners, SDC and timing models of both modes at the
+slow and fast corners), and the check of each LEF against its database
+passed. Rev B's views are of a design that is not signed off.
