@@ -128,6 +128,22 @@ foreach inst [$block getInsts] {
     -buffer_name clock_far_$far_sinks -net_name clock_far_net_$far_sinks
 }
 puts "clock: buffered $far_sinks sinks more than $cts_buffer_distance um from their driver"
+
+# Move each gated branch's first buffer to its gate
+# The clock gates come in one size. One drove its first buffer 513 um away at 0.83 ns at the slow corner, over
+# rev B's 0.75 ns, and rev B may not add a clock cell, so the buffer sits at the gate and drives the wire itself.
+set moved_roots 0
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$gated getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]]} continue
+  $root setLocation {*}[$inst getLocation]
+  incr moved_roots
+}
+puts "clock: moved $moved_roots gated branch roots to their gates"
 global_connect
 estimate_parasitics -placement
 detailed_placement

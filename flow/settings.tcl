@@ -77,10 +77,10 @@ set cfg_delay_buffer sg13g2_buf_4
 set cfg_stage_delay 0.125
 
 # SRAM clock branch
-# The target is the middle of the 0.9 to 1.2 ns that the clock report allows, a little above the plan's 1.0 ns.
-# With clock wires estimated on Metal5, the estimate follows the extracted latencies, so no allowance is made for
-# routing. A branch buffer every 400 um at most is estimated at 0.15 ns when the tap is chosen.
-set sram_advance 1.05
+# The clock report allows 0.9 to 1.2 ns. A target of 1.05 ns gave 1.189 ns in run signoff-4, so the target is
+# set 0.1 ns below the middle of the window. A branch buffer every 400 um at most is estimated at 0.15 ns when the
+# tap is chosen.
+set sram_advance 0.95
 set sram_advance_tolerance 0.06
 set sram_branch_buffer sg13g2_buf_8
 set sram_branch_span 400

@@ -102,3 +102,29 @@ revisions in ``build/handoff/reva`` and ``build/handoff/revb`` (GDS, LEF,
 netlist, SPEF of three RC corners, SDC and timing models of both modes at the
 slow and fast corners), and the check of each LEF against its database
 passed. Rev B's views are of a design that is not signed off.
+
+Rev A's clock tree after ``signoff-4``
+--------------------------------------
+
+The clock tree stage now moves the first buffer of each gated branch to its
+gate once the tree is built (8 branches), and aims the SRAM advance at 0.95 ns
+instead of 1.05 ns. Trial ``cts-6`` ran the clock tree, global and detailed
+route and extraction of this version on the placement of ``signoff-4``, and
+the clock report with rev B's constraints:
+
+=================================  ==================  ==================
+Figure, slow corner                ``signoff-4``       ``cts-6``
+=================================  ==================  ==================
+Worst clock-tree pin slew          0.831 ns            0.342 ns
+SRAM clock advance                 1.189 ns            1.037 ns
+``core_clk`` register skew         0.514 ns            0.717 ns
+Setup WNS at global route          +1.560 ns           +1.631 ns
+=================================  ==================  ==================
+
+Both of rev B's blockers are gone in the trial, but the register skew grew,
+because the branches whose gate drove a long wire are now earlier than the
+tree builder balanced them. Hold was met at global route with 421 hold
+buffers. No sign-off has run on this version, so rev A's sign-off stands at
+eff5da7, and the next clean run of both revisions judges it. Balancing the
+moved branches (moving the buffer before the tree is balanced) is the next
+step.

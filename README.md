@@ -71,7 +71,10 @@ Open:
   changed rev A's clock tree, and rev A's SRAM clock advance (1.189 ns) left
   rev B 4 ps past the window. Rev A's clock tree stage has to place the first
   buffer of each gated branch next to its gate and aim the SRAM advance
-  lower, and then both revisions need one new run.
+  lower. Both are in the clock tree stage since `signoff-4` (trial `cts-6`:
+  worst clock pin 0.342 ns, SRAM advance 1.037 ns), which raised the
+  register skew to 0.717 ns at the slow corner. That version has not been
+  signed off, so both revisions need one new run.
 - Release 1.0, which needs both revisions signed off by one run of one commit.
 - The cell count is twice the planned 32,000 cells (65,086 logic cells). Most
   of the difference is flip-flops (13,358 against about 9,000), in the line
