@@ -145,6 +145,7 @@ puts "eco: $clock_resized clock buffers upsized"
 set signal_target [expr {$transition_limit * (1 - $post_route_margin / 100.0)}]
 set buffered 0
 set buffered_drivers {}
+set clock_left {}
 for {set round 1} {$round <= 3} {incr round} {
   set_max_transition $signal_target [current_design]
   utl::teeStringBegin
@@ -163,6 +164,13 @@ for {set round 1} {$round <= 3} {incr round} {
   set buffered_before $buffered
   foreach driver [dict values $drivers] {
     set inst [get_cells -of_objects $driver]
+
+    # Leave clock nets to the clock stage above
+    # Rev B keeps rev A's clock tree: its cells may be resized there, but a buffer here would add a clock cell.
+    if {[llength [get_property $driver clocks]]} {
+      dict set clock_left [get_full_name $driver] 1
+      continue
+    }
     set larger [next_size [get_property $inst ref_name]]
     if {$larger ne "" && ![regexp {^sg13g2_(s?df|dl[lh])} $larger]} {
       replace_cell $inst $larger
@@ -183,6 +191,9 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "eco: transition round $round, [dict size $drivers] drivers over [format %.3f $signal_target] ns,\
     $upsized upsized, [expr {$buffered - $buffered_before}] buffered"
   if {!$upsized && $buffered == $buffered_before} break
+}
+foreach driver [dict keys $clock_left] {
+  puts "eco: clock net of $driver over the target, left to the clock stage"
 }
 
 # Repair hold at both corners

@@ -148,6 +148,86 @@ global_connect
 estimate_parasitics -placement
 detailed_placement
 
+# Balance the gated branches against the ungated registers
+# The tree builder balanced each gated branch while its gate drove the long wire to the branch's first buffer.
+# With that buffer at the gate, the branches reached their registers 0.12 to 0.39 ns before the ungated ones at
+# the slow corner (trial cts-6), and the registers' spread grew from 0.51 to 0.72 ns. Buffers are added ahead of
+# each early gate's clock pin, all but one at once and then one a round, until the branch's mean is within half
+# a stage of the ungated registers' mean. A late branch is left as it is.
+proc branch_means {block} {
+  lassign [::clock_arrival::measure core_clk] clock_name clock_latencies clock_means
+  set groups {}
+  dict for {pin corners} $clock_latencies {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        set gate [$inst getName]
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    dict lappend groups $gate [dict get $corners slow]
+  }
+  return [dict map {gate times} $groups {list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]}]
+}
+proc delay_gate {block gate master} {
+  global balance_buffers
+  set clock_pin [$gate findITerm CLK]
+  set input_net [$clock_pin getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_balance_${balance_buffers}_buffer]
+  set output [odb::dbNet_create $block clock_balance_$balance_buffers]
+  $output setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $output
+  $clock_pin connect $output
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 3.78]}]
+  $buffer setPlacementStatus PLACED
+  incr balance_buffers
+}
+set balance_buffers 0
+for {set round 0} {$round < 12} {incr round} {
+  set means [branch_means $block]
+  if {![dict exists $means ""]} {
+    puts "clock: no ungated core_clk registers, so no branch is balanced"
+    break
+  }
+  set ungated [lindex [dict get $means ""] 1]
+  set added 0
+  dict for {gate entry} $means {
+    if {$gate eq ""} continue
+    lassign $entry count mean
+    set gap [expr {($ungated - $mean) * 1e9}]
+    if {$round == 0} {
+      puts [format "clock: gate %s, %d registers, %+.3f ns from the ungated mean at the slow corner" $gate $count [expr {-$gap}]]
+    }
+    if {$gap <= $balance_stage_delay * 0.5} continue
+    set stages [expr {$round ? 1 : max(1, int($gap / $balance_stage_delay) - 1)}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      delay_gate $block [$block findInst $gate] $balance_buffer
+    }
+    incr added $stages
+  }
+  if {!$added} break
+  puts "clock: added $added buffers ahead of early clock gates"
+  global_connect
+  estimate_parasitics -placement
+}
+dict for {gate entry} [branch_means $block] {
+  lassign $entry count mean
+  puts [format "clock: %s registers %s, %d, mean %.3f ns at the slow corner" \
+    [expr {$gate eq "" ? "ungated" : "behind"}] $gate $count [expr {$mean * 1e9}]]
+}
+puts "clock: $balance_buffers balancing buffers ahead of clock gates"
+detailed_placement
+
 # Delay cfg_clk to the core_clk registers
 # Both clocks leave the SoC's tree together, so buffers are added ahead of the cfg_clk root until both trees reach
 # their registers at about the same mean time at the slow corner. Paths between the two clocks then need little

@@ -75,6 +75,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set cfg_delay_buffer sg13g2_buf_4
 set cfg_stage_delay 0.125
+set balance_buffer sg13g2_buf_4
+set balance_stage_delay 0.125
 
 # SRAM clock branch
 # The clock report allows 0.9 to 1.2 ns. A target of 1.05 ns gave 1.189 ns in run signoff-4, so the target is
