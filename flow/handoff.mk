@@ -69,3 +69,11 @@ $(HANDOFF_REVISIONS:%=handoff-%): handoff-%:
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
+
+# Tables of the timing models' figures for the integration notes
+# Give the run that made the databases: make handoff-figures HANDOFF_RUN=NAME, then commit doc/model_figures.rst.
+.PHONY: handoff-figures
+handoff-figures:
+	@[ -n "$(HANDOFF_RUN)" ] || { echo "handoff-figures: FAIL: name the run with HANDOFF_RUN=NAME"; exit 1; }
+	$(PYTHON) scripts/model_figures.py --run $(HANDOFF_RUN) $(HANDOFF_DIR)/reva $(HANDOFF_DIR)/revb > $(HANDOFF_DIR)/model_figures.rst
+	cp $(HANDOFF_DIR)/model_figures.rst doc/model_figures.rst

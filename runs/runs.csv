@@ -29,3 +29,4 @@ eco-t1,cae52f1,rev B ECO,2.037,0.000,0.021,,0,,trial on signoff-3's final.odb at
 signoff-4,eff5da7,sign-off,1.964,0.000,0.013,0,0,1654034,clean checkout of both revisions; rev A SIGNOFF PASS (28 passed) and every project check passed; post-route: 6 cells added 4 resized; hold cells 0.42%; worst slew 1.054 ns
 signoff-4-revb,eff5da7,rev B ECO and sign-off,2.020,0.000,0.021,0,0,1656478,same run as signoff-4; SIGNOFF FAIL ife_revb on frozen clock_tree (ECO buffer after the u_shadow gate); clock report SRAM advance 1.204 ns; 122 cells added 148 resized 59 moved
 cts-6,b60cc69,clock tree to extraction,1.631,0.000,0.000,0,0,,trial on signoff-4's placement: gated branch roots at their gates and SRAM target 0.95 ns; worst clock pin 0.342 ns; SRAM advance 1.037 ns; skew 0.717 ns at slow; not signed off
+cts-7,aa58ddf,clock tree to extraction,1.439,0.000,,0,0,,trial on signoff-4's placement: gated branches balanced by 9 buffers ahead of their gates; core_clk skew 0.430 ns slow 0.201 ns fast; SRAM advance 1.036 ns; worst clock pin 0.306 ns; 152 hold buffers at the tree and 280 at global route
