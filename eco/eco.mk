@@ -35,11 +35,16 @@ $(ECO_BUILD)/repair.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/start_slow.spef $(E
 		eco/ife_revb.tcl $(ECO_SDC) $(ECO_SETTINGS)
 	$(ECO_ENV) ECO_PASS=repair $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_repair.log eco/ife_revb.tcl
 
-# Trim pass on the repair's extracted wires, then fill
-# The routed database before fill is kept as route.odb.
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/repair.odb $(ECO_BUILD)/repair_slow.spef $(ECO_BUILD)/repair_fast.spef \
+# Trim pass on the repair's extracted wires
+$(ECO_BUILD)/trim.odb: $(ECO_BUILD)/repair.odb $(ECO_BUILD)/repair_slow.spef $(ECO_BUILD)/repair_fast.spef \
 		eco/ife_revb.tcl $(ECO_SDC) $(ECO_SETTINGS)
 	$(ECO_ENV) ECO_PASS=trim $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_trim.log eco/ife_revb.tcl
+
+# Finishing pass on the trim's extracted wires, then fill
+# The routed database before fill is kept as route.odb.
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/trim.odb $(ECO_BUILD)/trim_slow.spef $(ECO_BUILD)/trim_fast.spef \
+		eco/ife_revb.tcl $(ECO_SDC) $(ECO_SETTINGS)
+	$(ECO_ENV) ECO_PASS=finish $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_finish.log eco/ife_revb.tcl
 
 # GDS
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/stream_gds.py

@@ -5,10 +5,12 @@ source flow/load.tcl
 
 # Pick the pass
 # The first pass repairs rev A's routed database. The second repeats the repair on the first pass's extracted
-# wires, which catches what the new and rerouted nets break, and fills.
+# wires, which catches what the new and rerouted nets break. The third repeats it on the second's, and fills: in
+# run signoff-5 the second pass's router took a net that it had not changed on a longer path (18 to 28 fF), and
+# its driver reached 0.768 ns at sign-off with no pass left to see it.
 set pass $::env(ECO_PASS)
-set start [dict get {repair start trim repair} $pass]
-set result [dict get {repair repair trim route} $pass]
+set start [dict get {repair start trim repair finish trim} $pass]
+set result [dict get {repair repair trim trim finish route} $pass]
 read_db $build/$start.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -241,12 +243,18 @@ global_connect
 
 # Route the changed nets
 # Rerouted long nets can break the antenna rule again, so diodes are added and routed for a few rounds.
-puts "eco: detailed routing"
-detailed_route -output_drc $reports/eco_${pass}_drc.rpt -verbose 1
-for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
-  puts "eco: antenna repair, round $round"
-  repair_antennas $antenna_cell
+# A pass that changed no net leaves the routing as it is.
+if {$unrouted} {
+  puts "eco: detailed routing"
   detailed_route -output_drc $reports/eco_${pass}_drc.rpt -verbose 1
+  for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+    puts "eco: antenna repair, round $round"
+    repair_antennas $antenna_cell
+    detailed_route -output_drc $reports/eco_${pass}_drc.rpt -verbose 1
+  }
+} else {
+  puts "eco: no net changed, so nothing is routed"
+  file delete $reports/eco_${pass}_drc.rpt
 }
 check_antennas -report_file $reports/eco_${pass}_antennas.rpt
 check_placement -verbose
@@ -306,7 +314,7 @@ puts $summary "eco: $markers DRC markers left by the router, [check_antennas] an
 close $summary
 puts [exec cat $reports/eco_${pass}_changes.rpt]
 
-if {$pass eq "repair"} {
+if {$pass ne "finish"} {
   report_design_area
   exit
 }
