@@ -9,7 +9,9 @@ extracted in a session of their own. The first pass upsizes clock buffers
 whose nets break the limit, repairs transitions by their drivers, repairs
 hold at both corners, legalizes only the changed cells and reroutes the
 changed nets. The second pass repeats this on the first pass's extraction,
-which catches what the new and rerouted nets break, and fills.
+which catches what the new and rerouted nets break, and fills. Since e43f5f0
+a third pass repeats it once more on the second pass's extraction and fills
+instead (``runs/19_release.rst``).
 
 An earlier version repaired transitions with ``repair_design``. Its fanout
 repair split the scan-enable tree with an ``sg13g2_buf_1``, which once routed

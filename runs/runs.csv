@@ -30,3 +30,6 @@ signoff-4,eff5da7,sign-off,1.964,0.000,0.013,0,0,1654034,clean checkout of both 
 signoff-4-revb,eff5da7,rev B ECO and sign-off,2.020,0.000,0.021,0,0,1656478,same run as signoff-4; SIGNOFF FAIL ife_revb on frozen clock_tree (ECO buffer after the u_shadow gate); clock report SRAM advance 1.204 ns; 122 cells added 148 resized 59 moved
 cts-6,b60cc69,clock tree to extraction,1.631,0.000,0.000,0,0,,trial on signoff-4's placement: gated branch roots at their gates and SRAM target 0.95 ns; worst clock pin 0.342 ns; SRAM advance 1.037 ns; skew 0.717 ns at slow; not signed off
 cts-7,aa58ddf,clock tree to extraction,1.439,0.000,,0,0,,trial on signoff-4's placement: gated branches balanced by 9 buffers ahead of their gates; core_clk skew 0.430 ns slow 0.201 ns fast; SRAM advance 1.036 ns; worst clock pin 0.306 ns; 152 hold buffers at the tree and 280 at global route
+signoff-5,aa58ddf,sign-off,1.975,0.000,0.015,0,0,1653998,clean checkout of both revisions (158 min); rev A SIGNOFF PASS (28 passed) and every project check passed; release run of rev A afterwards PASS (29 passed); skew 0.428 ns slow; SRAM advance 1.037 ns; hold cells 0.43%; worst slew 1.08 ns
+signoff-5-revb,aa58ddf,rev B ECO and sign-off,1.975,0.000,0.022,0,0,1656295,same run as signoff-5; SIGNOFF FAIL ife_revb on electrical only: 3 pins at 0.768 ns on a net that the second pass rerouted; frozen passed; 112 added 55 moved; hold share 0.10%
+eco-t2,e43f5f0,rev B ECO third pass,1.975,0.000,0.022,,0,1656302,trial on signoff-5's second-pass database: 1 driver upsized 4 nets rerouted; sign-off of ife_revb without --record: 29 passed and record failed (figures against signoff-4's); worst slew 0.674 ns; 112 added 56 moved
