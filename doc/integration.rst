@@ -10,12 +10,11 @@ limit. The ECO leaves the outline, pins, macros, flops and the clock tree's
 topology as they are, so both revisions fit the same slot and the same
 top-level wiring.
 
-Neither revision is signed off yet. Rev A's last sign-off run (``signoff-2``)
-ended open, with a hold miss of 39 ps on 13 internal endpoints at the fast
-corner, six pins over the 1.2 ns transition limit, and the match of the
-netlist with the RTL. Rev B's figures come from its own sign-off run, and are
-marked below as to be measured. The views are built from each revision's
-routed database as it stands.
+Both revisions are signed off, as release 1.0: run ``signoff-6``, one
+``make signoff`` from a clean checkout of e43f5f0, gave SIGNOFF PASS for
+rev A and for rev B at the release bars. The figures in these notes come from
+that run and from the views that ``make handoff`` built from its databases,
+unless a figure names another run.
 
 Placement
 ---------
@@ -76,17 +75,21 @@ registers, not from its clock pin. Balance your tree to those registers, that
 is, bring each clock pin early by the block's insertion delay. The timing
 models give it as the rising-edge clock tree path of each clock pin.
 
-======================  ======================  ======================
-Insertion delay         Slow corner             Fast corner
-======================  ======================  ======================
-``core_clk``            1.962 to 3.286 ns       0.885 to 1.467 ns
-``cfg_clk``             3.530 to 3.583 ns       1.515 to 1.548 ns
-======================  ======================  ======================
+The insertion delays of both revisions, and the worst arc of each port
+group, are in ``doc/model_figures.rst``, which ``make handoff-figures``
+writes from the functional-mode models (``scripts/model_figures.py``):
 
-These figures are rev A's, from the models of the ``signoff-2`` database. The
-earliest ``core_clk`` sinks are the SRAM clock pins, which are clocked about
-1 ns ahead of the registers on a branch of their own. Rev B's insertion delays
-are to be measured, since its ECO may resize clock buffers.
+.. include:: model_figures.rst
+
+The earliest ``core_clk`` sinks are the SRAM clock pins, which are clocked
+about 1 ns ahead of the registers on a branch of their own. At the slow
+corner the block's ``core_clk`` registers are reached at a mean of 3.05 ns
+(rev B) to 3.06 ns (rev A), with a spread of 0.43 ns, and the ``cfg_clk``
+registers at 3.14 ns, in sign-off's timing of ``signoff-6``. The models'
+figures above differ from these: they carry no derate and give the earliest
+and latest sink rather than the registers' mean. Why the models' latest
+``core_clk`` sink (3.00 ns) lies below sign-off's mean of the registers was
+not analysed.
 
 Resets
 ------
@@ -125,29 +128,11 @@ The minimum input and output delays are 0 ns. Every port that switches in
 functional mode is registered at the block's edge, and no combinational path
 runs from an input to an output.
 
-The functional models of rev A (``signoff-2`` database) give these arcs,
-measured from the clock pin, with the clock tree inside included. A negative
-setup time lets the data arrive after the clock edge at the pin. Each figure is
-the worst of its group, and the clock-to-output time is read at 15 fF.
-
-===========================  ======================  ============  ============
-Ports                        Arc                     Slow corner   Fast corner
-===========================  ======================  ============  ============
-``s_axis_*`` inputs          setup                   -1.222 ns     -0.700 ns
-                             hold                    2.089 ns      0.996 ns
-``s_axis_tready``            clock to output         4.531 ns      1.982 ns
-``m_axis_tready``            setup                   0.068 ns      -0.238 ns
-                             hold                    2.058 ns      1.051 ns
-``m_axis_*`` outputs         clock to output         4.519 ns      1.940 ns
-``s_axil_*`` inputs          setup                   -0.682 ns     -0.456 ns
-                             hold                    2.958 ns      1.293 ns
-``s_axil_*`` outputs, irq    clock to output         4.948 ns      2.057 ns
-``scan_in*``                 setup                   -1.433 ns     -0.794 ns
-                             hold                    2.334 ns      1.139 ns
-``scan_out*``                clock to output         4.459 ns      1.969 ns
-===========================  ======================  ============  ============
-
-Rev B's arcs are to be measured from its own models.
+The functional models give the arcs of each port group, measured from the
+clock pin, with the clock tree inside included, in the second table of
+``doc/model_figures.rst`` above. A negative setup time lets the data arrive
+after the clock edge at the pin. Each figure is the worst of its group, and
+the clock-to-output time is read at 15 fF.
 
 Scan
 ----
@@ -174,13 +159,13 @@ shift       ``scan_en`` = 1,                one 50 ns (20 MHz) test clock on bot
 Tie ``scan_en`` and ``test_mode`` low in functional mode, since the functional
 constraints hold them at 0 by case analysis. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. The eight chains are stitched by placement
-and balanced to within one flop. In rev A (``signoff-2`` database) chains 0
-and 1 hold 1,711 flops and the others 1,710. Chain 3 starts with the 90
+and balanced to within one flop: chains 0 to 5 hold 1,670 flops and chains 6
+and 7 hold 1,669, in both revisions (``signoff-6``). Chain 3 starts with the 90
 ``cfg_clk`` flops, so ``scan_in[3]`` is captured on the ``cfg_clk`` tree, and
 then passes through a lockup latch to the ``core_clk`` tree. The 150 ps port
 skew holds in shift too, because the shift constraints add it between the two
-trees. The block's own scan shift simulation shifts every chain at 20 MHz
-(``signoff-2``).
+trees. The block's own scan shift simulation shifts every chain at 20 MHz, on each
+revision's routed netlist (``signoff-6``).
 
 Shift never writes a macro, because ``test_mode`` holds the memory enables off.
 The macros' BIST pins are tied off inside the block, so the SoC cannot reach
@@ -209,10 +194,10 @@ on ``VSS``). If your straps lie elsewhere, the block's figure no longer
 applies.
 
 The static IR drop inside the block, from the crossings to the cells, is
-0.16% (1.9 mV) at 144 mW in rev A (``signoff-2``), with the activity of the
+0.15% (1.75 mV in rev A, 1.76 mV in rev B) at 141.8 mW (``signoff-6``), with the activity of the
 testbench's sustained workload. The limit is 3% on each rail for the block and
 the SoC together, because their drops add, so budget your grid above the
-block for that sum. Rev B's power and drop are to be measured.
+block for that sum.
 
 Hand-off views
 --------------
@@ -268,10 +253,10 @@ by the timer after it has read the block's SDC on the routed database at both
 corners. Each port budget then names the register whose clock arrival is
 nearest the mean at both corners (``-reference_pin``), so the file reads
 without the procedures that the block's own SDC sources. Use it with the
-netlist and parasitics for block-level or flat timing. Read in OpenSTA one
-corner at a time, rev A's views give the worst slacks that sign-off reported in
-``signoff-2`` (setup +1.741 ns at the slow corner, hold -0.039 ns at the fast
-corner) and the same six slew misses.
+netlist and parasitics for block-level or flat timing. In ``signoff-2``, read
+in OpenSTA one corner at a time, rev A's views of that run gave the worst
+slacks that its sign-off reported; that comparison was not repeated on the
+views of ``signoff-6``.
 
 Each timing model is written by an OpenROAD run of its own, with one corner
 loaded, because with several corners loaded the fast model gets the slow
@@ -317,8 +302,8 @@ Figures that rest on the SRAM views
 
 The SRAM timing comes from the kit's Liberty views of
 ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` at the slow, typical and fast corners, and
-was not characterized by this project. The block's setup slack (+1.741 ns in
-``signoff-2``), which the SRAM read paths bind, the SRAM clock advance, the
+was not characterized by this project. The block's setup slack (+1.975 ns in both revisions
+in ``signoff-6``), which the SRAM read paths bind, the SRAM clock advance, the
 hold at the SRAM pins, and the power figure all rest on those views. The port
 arcs of the timing models do not, because every port is registered at the
 block's edge and no port path reaches a macro.
@@ -346,7 +331,7 @@ Cells                              as built                            at most 4
                                                                        hold buffers under 8% of the
                                                                        cell area
 Hand-off folder                    ``build/handoff/reva``              ``build/handoff/revb``
-Sign-off                           ``signoff-2``, open                 to be measured
+Sign-off                           ``signoff-6``, PASS                 ``signoff-6``, PASS
 =================================  ==================================  ==================================
 
 The abstracts of the two revisions have the same outline and pins. Their GDS,

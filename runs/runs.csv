@@ -33,3 +33,5 @@ cts-7,aa58ddf,clock tree to extraction,1.439,0.000,,0,0,,trial on signoff-4's pl
 signoff-5,aa58ddf,sign-off,1.975,0.000,0.015,0,0,1653998,clean checkout of both revisions (158 min); rev A SIGNOFF PASS (28 passed) and every project check passed; release run of rev A afterwards PASS (29 passed); skew 0.428 ns slow; SRAM advance 1.037 ns; hold cells 0.43%; worst slew 1.08 ns
 signoff-5-revb,aa58ddf,rev B ECO and sign-off,1.975,0.000,0.022,0,0,1656295,same run as signoff-5; SIGNOFF FAIL ife_revb on electrical only: 3 pins at 0.768 ns on a net that the second pass rerouted; frozen passed; 112 added 55 moved; hold share 0.10%
 eco-t2,e43f5f0,rev B ECO third pass,1.975,0.000,0.022,,0,1656302,trial on signoff-5's second-pass database: 1 driver upsized 4 nets rerouted; sign-off of ife_revb without --record: 29 passed and record failed (figures against signoff-4's); worst slew 0.674 ns; 112 added 56 moved
+signoff-6,e43f5f0,sign-off (release 1.0),1.975,0.000,0.015,0,0,1653998,clean checkout; make signoff-flow SIGNOFF_ARGS=--record after a make signoff that built the flow and stopped at --record with --release; rev A SIGNOFF PASS (28 passed) and every project check passed; --release PASS (29 passed); netlist and DEF equal to signoff-5's; hold cells 0.43%; worst slew 1.080 ns
+signoff-6-revb,e43f5f0,rev B ECO and sign-off (release 1.0),1.975,0.000,0.022,0,0,1656302,same checkout; make eco then make signoff-revb SIGNOFF_ARGS=--record; SIGNOFF PASS (29 passed) and every project check passed; --release PASS (30 passed); 112 added (0.12%) 56 moved (0.06%); hold share 0.10%; worst slew 0.674 ns
