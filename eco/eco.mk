@@ -82,6 +82,8 @@ signoff-revb:
 		CLOCK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 		CLOCK_SDC_PREFIX=eco/ife_revb || failed="$$failed clock-report"; \
 	$(MAKE) hold-share HOLD_DB=$(ECO_BUILD)/final.odb HOLD_BEFORE=$(ECO_START) || failed="$$failed hold-share"; \
+	$(MAKE) spare-cells SPARE_DB=$(ECO_BUILD)/final.odb SPARE_REPORT=$(ECO_BUILD)/reports/spare_cells.rpt \
+		|| failed="$$failed spare-cells"; \
 	if [ -n "$$failed" ]; then echo "signoff-revb: failed:$$failed"; exit 1; fi; \
 	echo "signoff-revb: every project check passed, and the sign-off verdict is above"
 

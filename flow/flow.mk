@@ -16,7 +16,7 @@ FLOW_ENV := cd $(FLOW_PROJECT) && FLOW_BUILD=$(FLOW_BUILD)
 FLOW_OPENROAD := $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl constraints/ife_func.sdc
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-grid flow-global flow-stitch flow-place flow-timing
+.PHONY: flow-synth flow-floorplan flow-scan flow-grid flow-global flow-spares flow-stitch flow-place flow-timing
 .PHONY: flow-cts flow-grt flow-route flow-repair flow-fill flow-gds power-sources
 .PHONY: ci-flow check-modes floorplan-check early clean-flow
 
@@ -25,6 +25,7 @@ flow-floorplan: $(FLOW_BUILD)/floorplan.odb
 flow-scan: $(FLOW_BUILD)/scan.odb
 flow-grid: $(FLOW_BUILD)/grid.odb
 flow-global: $(FLOW_BUILD)/global.odb
+flow-spares: $(FLOW_BUILD)/spares.odb
 flow-stitch: $(FLOW_BUILD)/stitched.odb
 flow-place: $(FLOW_BUILD)/placed.odb
 flow-timing: $(FLOW_BUILD)/reports/placed_timing.rpt
@@ -60,8 +61,12 @@ $(FLOW_BUILD)/grid.odb: $(FLOW_BUILD)/scan.odb flow/grid.tcl $(FLOW_SETTINGS)
 $(FLOW_BUILD)/global.odb: $(FLOW_BUILD)/grid.odb flow/global_place.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/global_place.log flow/global_place.tcl
 
+# Spare cells
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/global.odb flow/spare_cells.tcl $(FLOW_SETTINGS)
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/spare_cells.log flow/spare_cells.tcl
+
 # Scan stitching
-$(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/global.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
+$(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/spares.odb flow/scan_stitch.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/scan_stitch.log flow/scan_stitch.tcl
 
 # Detailed placement
@@ -138,6 +143,8 @@ signoff-flow:
 		CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 		CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || failed="$$failed clock-report"; \
 	$(MAKE) hold-share HOLD_DB=$(FLOW_BUILD)/final.odb || failed="$$failed hold-share"; \
+	$(MAKE) spare-cells SPARE_DB=$(FLOW_BUILD)/final.odb SPARE_REPORT=$(FLOW_BUILD)/reports/spare_cells.rpt \
+		|| failed="$$failed spare-cells"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every project check passed, and the sign-off verdict is above"
 

@@ -22,3 +22,8 @@ proc read_constraints {sdc} {
   }
   puts "constraints: read $sdc"
 }
+
+# Keep global_connect quiet about the spares
+# The spare cells are dont_touch and join the supplies when they are made, so the notice that global_connect skips
+# each of them says nothing new.
+suppress_message ODB 383

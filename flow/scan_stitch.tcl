@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/load.tcl
-read_db $build/global.odb
+read_db $build/spares.odb
 read_constraints constraints/ife_flow.sdc
 
 set block [ord::get_db_block]

@@ -10,10 +10,12 @@ CLOCK_SPEF_FAST ?= build/signoff/ife/parasitics/fast_1p32V_m40C.spef
 CLOCK_SDC_PREFIX ?= constraints/ife
 HOLD_DB ?= build/ife_revb/final.odb
 HOLD_BEFORE ?=
+SPARE_DB ?= build/flow/final.odb
+SPARE_REPORT ?= build/checks/spare_cells/spare_cells.rpt
 
-.PHONY: checks xcheck scan-shift utilization clock-report hold-share
+.PHONY: checks xcheck scan-shift utilization clock-report hold-share spare-cells
 
-checks: xcheck scan-shift utilization clock-report hold-share
+checks: xcheck scan-shift utilization clock-report hold-share spare-cells
 
 # Unknown outputs after reset, on the RTL or a netlist
 xcheck:
@@ -34,6 +36,10 @@ clock-report:
 # Hold buffer share of rev B
 hold-share:
 	scripts/hold_share $(HOLD_DB) $(HOLD_BEFORE)
+
+# Spare clusters, their ties and their reach
+spare-cells:
+	scripts/spare_cells $(SPARE_DB) $(SPARE_REPORT)
 
 # Layout picture for the README
 .PHONY: picture

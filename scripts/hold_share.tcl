@@ -19,8 +19,10 @@ if {$::env(CHECK_BEFORE) ne ""} {
 # Sort the standard cells
 # Without an earlier database, a hold cell is one that carries the prefix of repair_timing -hold. With one, it is
 # any buffer or delay cell that the earlier database does not hold.
+# Spare cells are left out of the cell area, which keeps the share on the working logic.
 set prefix $::env(CHECK_PREFIX)
 set cell_area 0.0
+set spare_area 0.0
 set hold_area 0.0
 set hold_cells 0
 set hold_masters {}
@@ -28,8 +30,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
+  if {[string match spare_* $name]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
   if {[dict size $earlier]} {
     set added [expr {![dict exists $earlier $name] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]}]
   } else {
@@ -51,6 +57,7 @@ if {$cell_area <= 0} {
 dict for {master count} $hold_masters {
   puts "hold_share: $count $master"
 }
+puts [format "hold_share: %.0f um2 of spare cells left out" $spare_area]
 set share [expr {100.0 * $hold_area / $cell_area}]
 set limit $::env(CHECK_LIMIT)
 puts [format "hold_share: %d hold cells, %.0f of %.0f um2 of standard cells, %.2f%% (limit under %.1f%%)" \

@@ -92,17 +92,22 @@ proc next_links {net} {
 }
 
 # Count the scan flops
+# Spare flops stay off the chains, with their clock tied low. Any other flop without scan is a miss.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     incr scan_flops
+  } elseif {[string match sg13g2_df* $master] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[string match sg13g2_df* $master]} {
     incr plain_flops
   }
 }
-puts "scan_shift: $scan_flops scan flops and $plain_flops flops without scan"
+puts "scan_shift: $scan_flops scan flops, $spare_flops spare flops and $plain_flops other flops without scan"
+check [expr {$plain_flops == 0}] "$plain_flops flops without scan besides the spares"
 
 # Check every scan enable
 set stray_enables {}

@@ -16,12 +16,18 @@ puts [format "utilization: core %.2f x %.2f um, %.0f um2" $core_width $core_heig
 # Filler cells occupy what is left over, so they are left out, as the placer leaves them out.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
+set spares 0
 set macros 0
 set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     incr macros
@@ -32,7 +38,8 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
-puts [format "utilization: %d standard cells, %.0f um2" $cells $cell_area]
+puts [format "utilization: %d standard cells, %.0f um2, of which %d spare cells and ties, %.0f um2" \
+  $cells $cell_area $spares $spare_area]
 puts [format "utilization: %d macros, %.0f um2" $macros $macro_area]
 puts "utilization: $fillers filler cells left out"
 if {$core_area <= 0 || $cells == 0} {
