@@ -42,3 +42,5 @@ include formal/Makefile
 include scripts/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/release.mk
+include flow/model_compare.mk

@@ -275,3 +275,126 @@ the RTL after freeze.
      - The RTL states those registers as constants or drops the copies, and
        the pack registers at each macro's pins are kept by a synthesis hook.
      - ``signoff-3``, ``signoff-4`` (rtl)
+
+Timing models read back
+-----------------------
+
+The hand-off timing models were read back against the flat design of each
+revision, mode and corner (``make model-compare``, run record
+``runs/20_model_readback.rst``). Three cases showed that a model and the flat
+design cannot be timed alike without care, and a fourth is a fault of the
+models themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The block's port budgets count from the mean register arrival, through
+       a reference register. Around a Liberty cell no such pin exists, so a
+       wrapper that sets the same budgets on the clock port shifts every port
+       path by the insertion delay (2.80 ns at the slow corner).
+     - medium
+     - The wrapper moves each budget to a virtual copy of its clock with a
+       source latency equal to the mean register arrival that the flat run
+       measures.
+     - ``make model-compare``
+   * - M2
+     - The models carry no derate, because ``write_timing_model`` sets the
+       derates aside, while sign-off applies 5% early and late. A flat run
+       with the derates left in moves a port path by up to 5% of the
+       insertion delay, about 0.15 ns at the slow corner, on the clock alone.
+     - medium
+     - The flat run and the wrapper remove the derates after reading the
+       constraints, as the models were made.
+     - ``make model-compare``
+   * - M3
+     - The models are written without the input drivers, so their clock arcs
+       start at an ideal edge on the pin and have no input slew index. With
+       the SDC's ``sg13g2_buf_4`` on ``core_clk`` (a 0.25 ns edge into a
+       151.6 fF port net) the flat design's port arcs move by up to 90 ps
+       more than the models follow at the slow corner, and 20 ps at the fast
+       corner. The models with the same driver differ from it by up to 73 ps
+       and 19 ps.
+     - medium
+     - The judged comparison skips ``set_driving_cell`` in both runs, as
+       ``flow/handoff.tcl`` does, and the comparison with the drivers is
+       printed for the integration notes. Writing the models with the
+       drivers' slew at the inputs overshot to 55 ps the other way, so the
+       models stay as they are.
+     - ``make model-compare`` (second table)
+   * - M4
+     - The clock-to-output arcs count the 15 fF output load twice.
+       ``flow/handoff.tcl`` builds each model on port nets that the timer
+       reduced with the SDC's loads in place, and ``write_timing_model`` adds
+       the load again from the driver's table. Every output of release 1.0 is
+       14 to 24 ps late at the slow corner (6 to 9 ps at the fast corner), so
+       ``m_axis_*`` misses the 20 ps tolerance by 2 ps and the SoC's hold
+       check at an output is optimistic by up to 20 ps.
+     - high
+     - Open. Reading the parasitics again after the SDC in
+       ``flow/handoff.tcl`` removes the offset in a trial, in which every
+       port group of both revisions matched within 2 ps. The release views
+       are unchanged.
+     - ``make model-compare`` (fails on release 1.0)
+
+Rev B ECO
+---------
+
+The rev B ECO was read again after ``signoff-5`` for the finishing pass that
+repeats itself. A fixed number of passes leaves the routing of the last pass
+to sign-off, whatever that number is. Repeating the last pass does not help,
+because it starts again from the same database and makes the same changes,
+and a start from the filled final database leaves no room to legalize.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - In ``signoff-5`` the last pass rerouted 24 changed nets and took the
+       unchanged net ``_042254_`` on a longer path (18.1 to 27.7 fF). Its
+       driver reached 0.768 ns against 0.75 ns, and nothing in the ECO acted
+       on it. The third pass of release 1.0 only moved the same blind spot to
+       its own routing.
+     - high
+     - After the repair pass, each repeat starts from the routed database of
+       the one before it and that database's own extraction. The ECO stops
+       when its report of both modes at both corners meets the limits less a
+       tolerance of 0.010 ns, and fails after four repeats. Fill is placed
+       once, after the last repeat.
+     - trial ``eco-t3`` and the correlation with ``signoff-6``
+       (``runs/21_eco_convergence.rst``)
+
+An assertion that the testbench cannot hold
+-------------------------------------------
+
+Reader 2 of the weight port (``u_linestore.u_port_b``, which reads the plan's
+``w0_read[3]`` row) must never be the only client that asks in a cycle where
+the port advances. The design works either way, but the surviving mutant of
+the sign-off run (``ife_port.sv``, line 40, reader 2 left out of
+``request_valid``) differs from the design only in such a cycle, so no test
+can catch it. The testbench sees only the ports of ``ife_top`` and may not
+reach inside the design. The rule is therefore an assertion in
+``formal/ife_port_props.sv``, bound to that port instance, and ``make formal``
+proves it by induction on the line stores and the tick sequencer.
+
+The proof takes the pairing of the weight rows from the row plan proof as an
+assumption. It leaves out stalls, because the store clock and the port's
+request are both gated by ``advance``, so a stall only pauses the port. It
+also leaves out frame ends and changes of the frame size, because the weight
+readers finish their last row several rows before a frame ends. Neither
+argument is proved, so you should read the proof as covering one frame of any
+legal size after each core reset. ``make formal-reach``, which runs outside CI,
+shows that reader 2's requests are reached and that the assertion fails once
+reader 3 may skip a row that reader 2 reads.

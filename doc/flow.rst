@@ -19,6 +19,7 @@ Target                 Writes                          Stage
 ``flow-scan``          ``scan.odb``                    scan flop swap
 ``flow-grid``          ``grid.odb``                    power grid
 ``flow-global``        ``global.odb``                  global placement
+``flow-spares``        ``spares.odb``                  spare cell clusters
 ``flow-stitch``        ``stitched.odb``                eight scan chains
 ``flow-place``         ``placed.odb``                  repair and legalization
 ``flow-timing``        ``reports/placed_*.rpt``        timing at both corners
@@ -150,6 +151,33 @@ slice holds their mean position, followed by one ``sg13g2_dllrq_1`` lockup
 latch on ``cfg_clk``, so that chain crosses between the clock trees once. No
 chain ends on the first stage of a synchronizer.
 
+Spare cells
+-----------
+
+Spare cells are added after global placement, where the logic has found its
+place, and before the scan chains are stitched. The band is cut into tiles,
+and each tile that holds cells gets a cluster at its centre, pulled into the
+box of those cells so that it lands where rows have room. Tiles of 190 um over
+the control registers come first, and tiles of 240 um then cover whatever cell
+is still out of reach, for up to four rounds. A site must reach every control
+register within 120 um and every cell within 170 um. That leaves 30 um of the
+150 um and 200 um that ``make spare-cells`` checks on the final database for
+the moves of legalization, which were under 42 um on the placed design.
+Control registers are found by name (``u_regs``, ``u_shadow``,
+``u_sequencer``, ``u_plan``, ``u_lead_plan``, the port controllers
+``u_linestore.u_mem_*``, ``u_chroma`` and ``u_axis_out``), because in the flat
+netlist only registers keep the name of their module.
+
+A cluster is twelve cells in two rows: the gates in one, the flop and the tie
+cells in the other. Each tie cell drives at most eight inputs, the kit's
+fanout limit. The supplies are connected before the spares are made
+dont_touch, since ``global_connect`` skips dont_touch instances. The flop is
+left free, because a dont_touch flop stops the clock tree builder. It is
+not a scan flop, so the stitching does not take it, and with its clock tied
+low the tree builder does not see it. ``check-modes`` leaves the spare flops'
+clock pins out of its unclocked list, and the scan check counts them apart
+from any other flop without scan.
+
 Clock trees
 -----------
 
@@ -231,7 +259,7 @@ Sign-off
 inputs changed, and runs ``signoff run signoff/ife.toml`` with every check, followed by the project's
 own checks on the final database: ``xcheck`` on ``final.v``, ``scan-shift``,
 ``utilization``, ``clock-report`` with the sign-off parasitics and
-``hold-share``. It fails when any of them fails. A release run starts from a
+``hold-share`` and ``spare-cells``. It fails when any of them fails. A release run starts from a
 clean checkout, and ``make signoff SIGNOFF_ARGS=--record`` renews
 ``runs/signoff.csv``. Power comes from the
 testbench's ``workload`` run. For the static drop, the supplies are fed where
@@ -241,9 +269,19 @@ with VDD and VSS alternating and the first VDD strap at 13.6 um, and writes the
 crossing points into ``signoff/ife.sources.toml``. Run ``make power-sources``
 again when the grid changes, and commit its output.
 
-DRC runs the kit's main and well decks. The extra decks are left out, as they
-are at a release of over 10,000 cells, because two of them ran past an hour on
-this die.
+DRC in ``make signoff`` runs the kit's main and well decks. The extra decks
+are left out there, as they are at a release of over 10,000 cells, because two
+of them run past an hour on this die. ``make decks`` runs the main and extra
+decks on each revision's GDS, through ``signoff/ife_decks.toml`` and
+``signoff/ife_revb_decks.toml``. These include the locked limits and the
+sources but not ``signoff/ife.toml``, whose ``extra_rules = false`` an
+including file cannot turn back on. The target writes each GDS's SHA-256 and
+the wall time beside the report in ``build/signoff/``.
+
+``make release``, after ``make signoff`` in the same checkout, applies the
+release bars to both levels, one after the other, each with its own output
+folder (``build/signoff/ife_release`` and ``build/signoff/ife_revb_release``).
+Two sign-off runs side by side at their DRC and LVS steps can exceed 47 GB.
 
 Constraints
 -----------

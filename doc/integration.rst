@@ -86,10 +86,13 @@ about 1 ns ahead of the registers on a branch of their own. At the slow
 corner the block's ``core_clk`` registers are reached at a mean of 3.05 ns
 (rev B) to 3.06 ns (rev A), with a spread of 0.43 ns, and the ``cfg_clk``
 registers at 3.14 ns, in sign-off's timing of ``signoff-6``. The models'
-figures above differ from these: they carry no derate and give the earliest
-and latest sink rather than the registers' mean. Why the models' latest
-``core_clk`` sink (3.00 ns) lies below sign-off's mean of the registers was
-not analysed.
+figures above differ from these: they carry no derate, give the earliest
+and latest sink rather than the registers' mean, and start at an ideal edge on
+the clock pin. Sign-off's arrivals start at the input of the constraints'
+``sg13g2_buf_4`` driver. Its delay into the 151.6 fF port net of
+``core_clk`` (about 0.2 ns) and its 0.25 ns edge put the registers 0.26 ns
+later. Without that driver they are reached at a mean of 2.80 ns at the slow
+corner, below the models' latest sink of 3.00 ns.
 
 Resets
 ------
@@ -291,11 +294,33 @@ or absent in it. Note the following when you time the SoC with it.
   Set it in your constraints.
 * Setup and hold times are single values. They do not vary with the slew at
   the input pin.
+* The clock arcs are characterized with an ideal edge at the clock pin, and
+  have no input slew index. Your clock tree's edge at ``core_clk`` and
+  ``cfg_clk`` therefore does not reach the tree inside the block.
 * Crosstalk delay and noise are not analysed, in the models or in the block's
   sign-off. The timer takes the coupling capacitance of the parasitics to
   ground.
 * Each model holds for its own mode. The functional models assume
   ``scan_en`` and ``test_mode`` at 0, and the shift models at 1.
+
+The models were read back against the flat block, with the derates removed and
+without input drivers, as they were made (run record
+``runs/20_model_readback.rst``). The clock tree paths and every setup and
+hold arc of the inputs match the flat block within 0.5 ps. The
+clock-to-output arcs of release 1.0 are late by 14 to 24 ps at the slow
+corner and 6 to 9 ps at the fast corner, because the 15 fF output load is
+counted twice when the models are written. Their setup figures are therefore
+pessimistic, and their hold figures at the outputs optimistic by up to 20 ps,
+so keep that much hold margin on the paths that the block's outputs launch.
+
+At the slow corner, a 0.25 ns edge at ``core_clk`` (the block's own
+``sg13g2_buf_4`` driver) moves the port arcs by up to 90 ps more than the
+models follow, because their clock arcs have no input slew index. At the fast
+corner the figure is 20 ps. With that driver in front of both the model and
+the flat block, the two differ by up to 73 ps at the slow corner (``s_axil_*``
+outputs and ``irq``) and 19 ps at the fast corner. Where that matters, time
+the block's ports with the netlist and parasitics, or add the difference to
+your margins.
 
 Figures that rest on the SRAM views
 -----------------------------------
@@ -307,6 +332,57 @@ in ``signoff-6``), which the SRAM read paths bind, the SRAM clock advance, the
 hold at the SRAM pins, and the power figure all rest on those views. The port
 arcs of the timing models do not, because every port is registered at the
 block's edge and no port path reaches a macro.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both revisions carry 171 clusters of spare cells, placed with the logic so that
+a functional fix after tape-out can be made in the metal layers alone. Every
+standard cell lies within 200 um of a cluster, and every register of the
+register file, shadow registers, sequencer, row plans, line-store port
+controllers, chroma stage and output stage within 150 um. The clusters are
+listed with their places in ``runs/spare_cells_reva.rpt`` and
+``runs/spare_cells_revb.rpt``, which ``make spare-cells`` writes from each
+revision's final database. Rev B's ECO keeps every spare where rev A put it.
+
+Each cluster holds these cells, with a tie-high cell and three tie-low cells
+of its own:
+
+===================  =====  ======================  =================================
+Cell                 Count  Inputs tied             Typical use
+===================  =====  ======================  =================================
+``sg13g2_inv_1``     2      low                     invert a control signal
+``sg13g2_nand2_1``   2      high                    gate or qualify a signal
+``sg13g2_nor2_1``    1      low                     gate or qualify a signal
+``sg13g2_a21oi_1``   1      high                    AND-OR term, enable logic
+``sg13g2_o21ai_1``   1      low                     OR-AND term, enable logic
+``sg13g2_xor2_1``    1      low                     comparator bit, polarity fix
+``sg13g2_mux2_1``    1      low                     data path select, hold a bit
+``sg13g2_buf_1``     1      low                     delay or isolate a short net
+``sg13g2_buf_4``     1      low                     drive a long or heavy net
+``sg13g2_dfrbp_1``   1      low, held in reset      a register bit (with the mux
+                                                    as its enable)
+===================  =====  ======================  =================================
+
+The spares are named ``spare_NNN_MASTER_K`` after their cluster, and their ties
+``spare_NNN_tie_high_0`` and ``spare_NNN_tie_low_J``. Every spare except the
+flop is dont_touch, so the resizer leaves it alone, and no spare output drives
+anything. The spare flops are plain flops, not scan flops, so they are on no
+scan chain and need no test coverage, and their clock pins are tied low, so
+they are on no clock tree.
+
+To make a fix, take the cluster nearest the logic from the report and keep
+every cell where it stands. Move only the pins that the fix needs: disconnect
+them from their tie net and connect them to the functional nets, and leave
+every unused input on its tie. Then route only the changed nets on the routed
+database: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
+changed net, ``global_route -end_incremental`` and ``detailed_route``, with the
+fill kept in place. Sign the result off against the resynthesized RTL with a
+``[frozen]`` section that keeps ``placement`` and ``base_layers``, which holds
+every cell, well and diffusion shape to the original layout. A spare flop must
+be clocked from a leaf net of the right clock near its cluster. It then joins
+the tree as one more sink on that net, so check its hold, the net's fanout
+(at most 8) and the clock slew before the fix is accepted.
 
 Rev A and rev B
 ---------------

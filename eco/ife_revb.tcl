@@ -4,13 +4,12 @@ source flow/settings.tcl
 source flow/load.tcl
 
 # Pick the pass
-# The first pass repairs rev A's routed database. The second repeats the repair on the first pass's extracted
-# wires, which catches what the new and rerouted nets break. The third repeats it on the second's, and fills: in
-# run signoff-5 the second pass's router took a net that it had not changed on a longer path (18 to 28 fF), and
-# its driver reached 0.768 ns at sign-off with no pass left to see it.
+# The repair pass starts from rev A's routed and filled database. Each repeat starts from the routed database of
+# the pass before it, with that database's own extraction, so that it sees what the last routing did to nets that
+# it never changed (in run signoff-5 one grew from 18 to 28 fF). Fill is placed once, after the last repeat.
 set pass $::env(ECO_PASS)
-set start [dict get {repair start trim repair finish trim} $pass]
-set result [dict get {repair repair trim trim finish route} $pass]
+set start $::env(ECO_FROM)
+set result $::env(ECO_RESULT)
 read_db $build/$start.odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
@@ -47,7 +46,7 @@ proc report_stage {stage} {
   report_check_types -max_slew -max_capacitance -max_count 10 -violators -digits 3
 }
 
-report_stage "$pass pass, start"
+report_stage "$result, start"
 
 # Record each cell's master and place, and the pins of each routed net
 proc net_pins {net} {
@@ -73,6 +72,19 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $start.odb has [dict size $masters] instances besides fill"
+
+# Hold the spare cells
+# Spare cells (spare_*) are dont_touch, and no pass may remove, resize or move one. They stay locked for the whole
+# pass, past the legalizer and the antenna repair, and the repairs below skip them.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set spares [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [dict size $spares] spare cells held"
 
 # Take out the fill
 # The filled rows leave no room to legalize new or larger cells.
@@ -112,7 +124,7 @@ for {set sweep 1} {$sweep <= 3} {incr sweep} {
   set changed 0
   foreach inst [get_cells *] {
     set cell [get_property $inst ref_name]
-    if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $cell]} continue
+    if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $cell] || [string match spare_* [get_full_name $inst]]} continue
     set output [get_pins -quiet -of_objects $inst -filter "direction == output"]
     if {[llength $output] != 1 || ![llength [get_property $output clocks]]} continue
     set net [get_nets -quiet -of_objects $output]
@@ -166,6 +178,10 @@ for {set round 1} {$round <= 3} {incr round} {
   set buffered_before $buffered
   foreach driver [dict values $drivers] {
     set inst [get_cells -of_objects $driver]
+    if {[string match spare_* [get_full_name $inst]]} {
+      puts "eco: spare cell [get_full_name $inst] drives a net over the target, left as it is"
+      continue
+    }
 
     # Leave clock nets to the clock stage above
     # Rev B keeps rev A's clock tree: its cells may be resized there, but a buffer here would add a clock cell.
@@ -188,7 +204,7 @@ for {set round 1} {$round <= 3} {incr round} {
     incr buffered
     insert_buffer -buffer_cell $slew_buffer -net [get_full_name [get_nets -of_objects $driver]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_${pass}_slew_$buffered -net_name eco_${pass}_slew_net_$buffered
+      -buffer_name eco_${result}_slew_$buffered -net_name eco_${result}_slew_net_$buffered
   }
   puts "eco: transition round $round, [dict size $drivers] drivers over [format %.3f $signal_target] ns,\
     $upsized upsized, [expr {$buffered - $buffered_before}] buffered"
@@ -238,7 +254,7 @@ foreach net [$block getNets] {
   incr unrouted
 }
 puts "eco: $unrouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_${pass}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/eco_${result}_congestion.rpt
 global_connect
 
 # Route the changed nets
@@ -246,18 +262,37 @@ global_connect
 # A pass that changed no net leaves the routing as it is.
 if {$unrouted} {
   puts "eco: detailed routing"
-  detailed_route -output_drc $reports/eco_${pass}_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/eco_${result}_drc.rpt -verbose 1
   for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     puts "eco: antenna repair, round $round"
     repair_antennas $antenna_cell
-    detailed_route -output_drc $reports/eco_${pass}_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/eco_${result}_drc.rpt -verbose 1
   }
 } else {
   puts "eco: no net changed, so nothing is routed"
-  file delete $reports/eco_${pass}_drc.rpt
+  file delete $reports/eco_${result}_drc.rpt
 }
-check_antennas -report_file $reports/eco_${pass}_antennas.rpt
+check_antennas -report_file $reports/eco_${result}_antennas.rpt
 check_placement -verbose
+
+# Check and release the spare cells
+set spares_changed 0
+dict for {name before} $spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "eco: spare cell $name was removed"
+    incr spares_changed
+    continue
+  }
+  if {[lrange $before 0 2] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    puts "eco: spare cell $name was resized or moved"
+    incr spares_changed
+  }
+  $inst setPlacementStatus [lindex $before 3]
+}
+if {$spares_changed} {
+  error "$spares_changed spare cells changed"
+}
 
 write_db $build/$result.odb
 puts "eco: wrote $build/$result.odb"
@@ -292,17 +327,17 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
 set total [dict size $masters]
-set summary [open $reports/eco_${pass}_changes.rpt w]
+set summary [open $reports/eco_${result}_changes.rpt w]
 foreach {label count} [list added $added resized $resized moved $moved removed $removed] {
-  puts $summary [format "eco: %s pass, cells %-8s %6d, %.2f%% of the %d instances of %s.odb" $pass $label $count \
+  puts $summary [format "eco: %s, cells %-8s %6d, %.2f%% of the %d instances of %s.odb" $result $label $count \
     [expr {100.0 * $count / $total}] $total $start]
 }
 puts $summary [format "eco: clock buffers upsized %d" $clock_resized]
 puts $summary [format "eco: hold buffers %d, %.0f of %.0f um2 of cells, %.2f%%" $hold_cells $hold_area $cell_area \
   [expr {100.0 * $hold_area / $cell_area}]]
 set markers 0
-if {[file exists $reports/eco_${pass}_drc.rpt]} {
-  set stream [open $reports/eco_${pass}_drc.rpt]
+if {[file exists $reports/eco_${result}_drc.rpt]} {
+  set stream [open $reports/eco_${result}_drc.rpt]
   while {[gets $stream line] >= 0} {
     if {[string match "violation type:*" $line]} {
       incr markers
@@ -311,22 +346,7 @@ if {[file exists $reports/eco_${pass}_drc.rpt]} {
   close $stream
 }
 puts $summary "eco: $markers DRC markers left by the router, [check_antennas] antenna violations, $unrouted nets rerouted"
+puts $summary "eco: spare cells [dict size $spares], none changed"
 close $summary
-puts [exec cat $reports/eco_${pass}_changes.rpt]
-
-if {$pass ne "finish"} {
-  report_design_area
-  exit
-}
-
-# Fill the rows again
-# Plain fill only, as in rev A, since decap cells break Metal1 spacing (M1.b) beside the routed wires.
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
-puts "eco: wrote $build/final.odb, final.def and final.v"
+puts [exec cat $reports/eco_${result}_changes.rpt]
 report_design_area

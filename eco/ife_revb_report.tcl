@@ -5,13 +5,13 @@ source flow/load.tcl
 set stage $::env(ECO_STAGE)
 set mode $::env(ECO_MODE)
 set tag "revb: $stage $mode"
-read_db $build/$stage.odb
+read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
 # Read the extracted wires and the mode's constraints
 # The SPEF goes first, so that the mean clock arrival of the port budgets counts the extracted clock wires.
 foreach corner [dict keys $extraction_scale] {
-  read_spef -corner $corner $build/${stage}_$corner.spef
+  read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
 }
 set ::clock_tree_built 1
 read_constraints eco/ife_revb_$mode.sdc
@@ -44,12 +44,25 @@ foreach corner {slow fast} {
 }
 
 # Report transitions at each corner
+# The worst pin is the one with the least slack against its own limit, as sign-off reads it. The electrical count
+# also takes in fanout, where the antenna diodes count as loads.
 foreach corner {slow fast} {
   set file $build/reports/${stage}_${mode}_${corner}_slew.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -scenes $corner -violators -digits 3 > $file
   set over [llength [lsearch -all [split [exec cat $file] "\n"] "*VIOLATED*"]]
   puts "$tag: $corner, $over electrical violations, see $file"
-  report_check_types -max_slew -scenes $corner -digits 3
+
+  utl::teeStringBegin
+  report_check_types -max_slew -scenes $corner -no_line_splits -digits 3
+  set worst [utl::teeStringEnd]
+  utl::teeStringBegin
+  report_check_types -max_slew -scenes $corner -violators -no_line_splits -digits 3
+  set pins_over [llength [regexp -all -inline -line {\(VIOLATED\)$} [utl::teeStringEnd]]]
+  if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $worst -> pin limit slew slack]} {
+    error "no worst transition found at the $corner corner"
+  }
+  puts [format "%s: %s transition %.3f ns at %s, limit %.3f ns, slack %.3f ns, %d pins over" $tag $corner $slew $pin \
+    $limit $slack $pins_over]
 }
 
 # Report the worst slew on the clock tree

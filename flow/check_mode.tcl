@@ -46,6 +46,7 @@ set bounded [expr {$mode eq "func" ? [lmap port [get_ports *_rst_n] {get_full_na
 set unbounded [lmap port $missing {expr {[string trim $port] in $bounded ? [continue] : [string trim $port]}}]
 
 if {[string trim $findings] ne "" || [llength $unbounded]} {
+  puts -nonewline $findings
   error "$mode mode: check_setup found the items above [join $unbounded]"
 }
 puts "check: $mode mode is fully constrained"

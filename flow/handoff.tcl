@@ -34,6 +34,13 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 puts "handoff: read $::env(HANDOFF_SDC)"
 
+# Read the parasitics again
+# The timer reduces the port nets while the SDC computes its clock arrivals, with the output loads in place, and
+# write_timing_model then adds the load again from the driver's table. Read before the SDC alone, the outputs of
+# release 1.0's models were 14 to 24 ps late at the slow corner.
+read_spef $spef
+puts "handoff: read $spef again"
+
 # Write the model
 set library ife_top_${revision}_${mode}_$corner
 write_timing_model -library_name $library -cell_name ife_top $views/ife_top_${mode}_$corner.lib
