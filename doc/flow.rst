@@ -155,22 +155,22 @@ Spare cells
 -----------
 
 Spare cells are added after global placement, where the logic has found its
-place, and before the scan chains are stitched. The band is cut into tiles,
-and each tile that holds cells gets a cluster at its centre, pulled into the
-box of those cells so that it lands where rows have room. Tiles of 190 um over
-the control registers come first, and tiles of 240 um then cover whatever cell
-is still out of reach, for up to four rounds. A site must reach every control
-register within 120 um and every cell within 170 um. That leaves 30 um of the
+place, and before the scan chains are stitched. Sites are chosen greedily on
+the centres of 20 um bins of cells, each site reaching the most cells still
+out of reach, first over the control registers and then over every cell and a
+grid of points on the rows. A site must reach every control register within
+120 um, and every cell and row point within 170 um. That leaves 30 um of the
 150 um and 200 um that ``make spare-cells`` checks on the final database for
-the moves of legalization, which were under 42 um on the placed design.
-Control registers are found by name (``u_regs``, ``u_shadow``,
+the moves of legalization. The row points are there because the clock tree's
+upper buffers are placed in the gaps between groups of cells, after the
+spares. Control registers are found by name (``u_regs``, ``u_shadow``,
 ``u_sequencer``, ``u_plan``, ``u_lead_plan``, the port controllers
 ``u_linestore.u_mem_*``, ``u_chroma`` and ``u_axis_out``), because in the flat
 netlist only registers keep the name of their module.
 
-A cluster is twelve cells in two rows: the gates in one, the flop and the tie
-cells in the other. Each tie cell drives at most eight inputs, the kit's
-fanout limit. The supplies are connected before the spares are made
+A cluster is eleven cells in two rows: the gates in one, the flop and the
+three tie cells in the other. Each tie cell drives at most eight inputs, the
+kit's fanout limit. The supplies are connected before the spares are made
 dont_touch, since ``global_connect`` skips dont_touch instances. The flop is
 left free, because a dont_touch flop stops the clock tree builder. It is
 not a scan flop, so the stitching does not take it, and with its clock tied

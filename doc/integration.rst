@@ -336,7 +336,7 @@ block's edge and no port path reaches a macro.
 Spare cells and metal-only fixes
 --------------------------------
 
-Both revisions carry 171 clusters of spare cells, placed with the logic so that
+Both revisions carry 182 clusters of spare cells, placed with the logic so that
 a functional fix after tape-out can be made in the metal layers alone. Every
 standard cell lies within 200 um of a cluster, and every register of the
 register file, shadow registers, sequencer, row plans, line-store port
@@ -345,17 +345,17 @@ listed with their places in ``runs/spare_cells_reva.rpt`` and
 ``runs/spare_cells_revb.rpt``, which ``make spare-cells`` writes from each
 revision's final database. Rev B's ECO keeps every spare where rev A put it.
 
-Each cluster holds these cells, with a tie-high cell and three tie-low cells
-of its own:
+Each cluster holds these cells, with one tie-high and two tie-low cells of its
+own:
 
 ===================  =====  ======================  =================================
 Cell                 Count  Inputs tied             Typical use
 ===================  =====  ======================  =================================
 ``sg13g2_inv_1``     2      low                     invert a control signal
-``sg13g2_nand2_1``   2      high                    gate or qualify a signal
+``sg13g2_nand2_1``   1      high                    gate or qualify a signal
 ``sg13g2_nor2_1``    1      low                     gate or qualify a signal
 ``sg13g2_a21oi_1``   1      high                    AND-OR term, enable logic
-``sg13g2_o21ai_1``   1      low                     OR-AND term, enable logic
+``sg13g2_o21ai_1``   1      high                    OR-AND term, enable logic
 ``sg13g2_xor2_1``    1      low                     comparator bit, polarity fix
 ``sg13g2_mux2_1``    1      low                     data path select, hold a bit
 ``sg13g2_buf_1``     1      low                     delay or isolate a short net

@@ -51,19 +51,22 @@ set signal_layers Metal2-Metal5
 
 # Spare cells
 # Each cluster holds the gates of a likely metal fix (a register bit with enable, a comparator bit, a mux in a data
-# path, an inverted or gated control signal). Sites are placed in tiles of cells until every cell lies within
-# 170 um of one, which leaves 30 um of the 200 um reach for legalization. A tile of 240 um reaches 170 um from its
-# centre. Control logic is held to 150 um, in tiles of 190 um and a second round for what they miss.
+# path, an inverted or gated control signal). Sites are chosen until every control register lies within 120 um of
+# one, and every cell and every point of the rows within 170 um. The rest of the 150 um and 200 um reach that the
+# final check allows is left for legalization. The rows are covered as well because the clock tree's upper buffers
+# land in the gaps between groups of cells: in trial spare-1, with cells alone covered, one landed 201 um from its
+# nearest cluster. The inputs of the NAND, AND-OR and OR-AND gates are tied high and all others low, which gives
+# one tie-high and two tie-low cells a cluster within the fanout limit.
 set spare_masters {
-  sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
-  sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_dfrbp_1
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
+  sg13g2_mux2_1 sg13g2_buf_1 sg13g2_buf_4 sg13g2_dfrbp_1
 }
-set spare_tied_high {sg13g2_nand2_1 sg13g2_a21oi_1}
-set spare_pitch 240.0
+set spare_tied_high {sg13g2_nand2_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
 set spare_reach 200.0
-set spare_control_pitch 190.0
+set spare_site_reach 170.0
 set spare_control_reach 150.0
-set spare_margin 30.0
+set spare_control_site_reach 120.0
+set spare_bin 20.0
 set spare_control {u_regs.* u_shadow.* u_sequencer.* u_plan.* u_lead_plan.* u_linestore.u_mem_* u_chroma.* u_axis_out.*}
 
 # Scan

@@ -28,28 +28,98 @@ foreach inst [$block getInsts] {
 }
 puts "spare: [llength $cells] placed cells, [llength $control] control registers"
 
+# Sample the rows between the cells
+# Cells placed later, such as the clock tree's upper buffers, land in the gaps between groups of cells, so a grid
+# over the rows is covered as well.
+set band {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {fmod($y - $band_y0, $spare_bin) >= $row_height} continue
+  for {set x [expr {[ord::dbu_to_microns [$box xMin]] + $spare_bin / 2}]} {$x < [ord::dbu_to_microns [$box xMax]]} \
+      {set x [expr {$x + $spare_bin}]} {
+    lappend band [list $x $y]
+  }
+}
+puts "spare: [llength $band] points sampled on the rows"
+
 # Find cluster sites
-# Each tile that holds cells gets a site at its centre, pulled into the box of those cells so that it stays where
-# cells can be placed. No cell of the tile is then farther from the site than from the centre.
-proc tile_sites {points pitch} {
-  set boxes [dict create]
+# The points are gathered in bins, and each site is placed on the centre of a bin, where cells already stand. Sites
+# are chosen greedily, each reaching the most points still out of reach. A bin counts as reached only when all its
+# points are, so the reach holds for every point. The scores are kept in a list sorted by a stale upper bound, and
+# only the head is scored again, which keeps the choice exact and fast.
+proc greedy_sites {points reach bin} {
+  set members [dict create]
   foreach point $points {
     lassign $point x y
-    set key [list [expr {int(floor($x / $pitch))}] [expr {int(floor($y / $pitch))}]]
-    if {[dict exists $boxes $key]} {
-      lassign [dict get $boxes $key] x0 y0 x1 y1
-      dict set boxes $key [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
-    } else {
-      dict set boxes $key [list $x $y $x $y]
-    }
+    dict lappend members [list [expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]] $point
   }
-  set sites {}
-  dict for {key box} $boxes {
+  set centres [dict create]
+  set weights [dict create]
+  dict for {key list} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $list {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set cx [expr {$sum_x / [llength $list]}]
+    set cy [expr {$sum_y / [llength $list]}]
+    set radius 0.0
+    foreach point $list {
+      set radius [expr {max($radius, hypot([lindex $point 0] - $cx, [lindex $point 1] - $cy))}]
+    }
+    dict set centres $key [list $cx $cy $radius]
+    dict set weights $key [llength $list]
+  }
+
+  # List the bins that each candidate reaches
+  set span [expr {int(ceil($reach / $bin)) + 1}]
+  set reaches [dict create]
+  set queue {}
+  dict for {key centre} $centres {
     lassign $key column row
-    lassign $box x0 y0 x1 y1
-    set x [expr {min(max(($column + 0.5) * $pitch, $x0), $x1)}]
-    set y [expr {min(max(($row + 0.5) * $pitch, $y0), $y1)}]
-    lappend sites [list $x $y]
+    lassign $centre x y
+    set list {}
+    set score 0
+    for {set dx -$span} {$dx <= $span} {incr dx} {
+      for {set dy -$span} {$dy <= $span} {incr dy} {
+        set other [list [expr {$column + $dx}] [expr {$row + $dy}]]
+        if {![dict exists $centres $other]} continue
+        lassign [dict get $centres $other] ox oy radius
+        if {hypot($ox - $x, $oy - $y) + $radius <= $reach} {
+          lappend list $other
+          incr score [dict get $weights $other]
+        }
+      }
+    }
+    dict set reaches $key $list
+    lappend queue [list $score $key]
+  }
+  set queue [lsort -integer -decreasing -index 0 $queue]
+
+  # Take the best candidate until every bin is reached
+  set open [dict create {*}[concat {*}[lmap key [dict keys $centres] {list $key 1}]]]
+  set sites {}
+  while {[dict size $open] && [llength $queue]} {
+    set queue [lassign $queue head]
+    set key [lindex $head 1]
+    set score 0
+    foreach other [dict get $reaches $key] {
+      if {[dict exists $open $other]} {
+        incr score [dict get $weights $other]
+      }
+    }
+    if {!$score} continue
+    if {[llength $queue] && $score < [lindex $queue 0 0]} {
+      set at [lsearch -bisect -integer -decreasing -index 0 $queue $score]
+      set queue [linsert $queue [expr {$at + 1}] [list $score $key]]
+      continue
+    }
+    lappend sites [lrange [dict get $centres $key] 0 1]
+    foreach other [dict get $reaches $key] {
+      dict unset open $other
+    }
   }
   return $sites
 }
@@ -86,24 +156,13 @@ proc beyond_reach {points sites reach} {
   return $left
 }
 
-# Add sites until every point is in reach
-# Legalization moves a cluster by up to a few tens of um, so the reach here is short of the one checked at the end
-# by a margin.
-proc cover {points sites reach pitch} {
-  for {set round 0} {$round < 4} {incr round} {
-    set left [beyond_reach $points $sites $reach]
-    if {![llength $left]} break
-    set sites [concat $sites [tile_sites $left $pitch]]
-  }
-  return $sites
-}
-
-set sites [cover $control {} [expr {$spare_control_reach - $spare_margin}] $spare_control_pitch]
+set sites [greedy_sites $control $spare_control_site_reach $spare_bin]
 puts "spare: [llength $sites] clusters in the control logic"
-set sites [cover $cells $sites [expr {$spare_reach - $spare_margin}] $spare_pitch]
+set sites [concat $sites [greedy_sites [beyond_reach [concat $cells $band] $sites $spare_site_reach] \
+  $spare_site_reach $spare_bin]]
 puts "spare: [llength $sites] clusters in all"
-foreach {points reach what} [list $control $spare_control_reach "control registers" $cells $spare_reach "cells"] {
-  set reach [expr {$reach - $spare_margin}]
+foreach {points reach what} [list $control $spare_control_site_reach "control registers" $cells $spare_site_reach "cells" \
+    $band $spare_site_reach "row points"] {
   set left [llength [beyond_reach $points $sites $reach]]
   if {$left} {
     error "spare: $left $what lie beyond $reach um of a cluster site"
@@ -132,8 +191,8 @@ proc tie_pins {block prefix level pins limit} {
 }
 
 # Build the clusters
-# Inputs of NAND and AND-OR gates are tied high and every other input low, so each output rests at a known level.
-# The flop is held in reset. It is left free of dont_touch, since such a flop stops the clock tree builder.
+# Each output rests at a known level, and the flop is held in reset. The flop is left free of dont_touch, since
+# such a flop stops the clock tree builder.
 set spare_area 0.0
 set count 0
 foreach site $sites {
