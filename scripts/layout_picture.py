@@ -27,13 +27,17 @@ def box(rect):
 die = box(block.getDieArea())
 core = box(block.getCoreArea())
 
-# Sort instances into macros, logic and filler
+# Sort instances into macros, logic, spare clusters and filler
 macros = []
 cells = []
+spares = {}
 filler = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     rect = box(inst.getBBox())
+    if inst.getName().startswith("spare_"):
+        cluster = inst.getName().split("_")[1]
+        spares[cluster] = spares.get(cluster, kdb.DBox()) + rect
     if master.isBlock():
         parts = inst.getName().split(".")
         label = next((part[6:] for part in parts if part.startswith("u_mem_")), parts[-1])
@@ -43,7 +47,8 @@ for inst in block.getInsts():
     else:
         cells.append(rect)
 pins = [box(term.getBBox()) for term in block.getBTerms() if term.getSigType() not in ("POWER", "GROUND")]
-print(f"layout_picture: {len(macros)} macros, {len(cells)} cells, {filler} fillers left out, {len(pins)} pins", flush=True)
+print(f"layout_picture: {len(macros)} macros, {len(cells)} cells, {len(spares)} spare clusters, "
+      f"{filler} fillers left out, {len(pins)} pins", flush=True)
 if not macros or not cells:
     sys.exit("layout_picture: the database holds no placed macros or cells")
 
@@ -82,6 +87,7 @@ shapes(2, straps)
 shapes(3, cells)
 shapes(4, [rect for label, rect in macros])
 shapes(6, [kdb.DBox(pin.center(), pin.center()).enlarged(20, 20) for pin in pins])
+shapes(8, [kdb.DBox(rect.center(), rect.center()).enlarged(18, 18) for rect in spares.values()])
 for label, rect in macros:
     text(5, label, 150, rect.center().x, rect.center().y)
 
@@ -113,6 +119,7 @@ draw(picture, [
     (4, 0xb8cce4, 0x1f3a68, 2, False),
     (5, 0x1f3a68, 0x1f3a68, 0, False),
     (6, 0xd62728, 0xd62728, 0, False),
+    (8, 0xff7f0e, 0x7f3f00, 1, False),
     (1, 0x000000, 0x000000, 2, True),
 ], die.enlarged(die.width() * 0.02, die.height() * 0.02))
 if not density_picture:
@@ -166,6 +173,7 @@ styles = [(10 + level, colour, colour, 0, False) for level, colour in enumerate(
 styles += [
     (4, 0xd9d9d9, 0x000000, 2, False),
     (5, 0x1f3a68, 0x1f3a68, 0, False),
+    (8, 0x1f77b4, 0x08306b, 1, False),
     (1, 0x000000, 0x000000, 1, True),
     (7, 0x000000, 0x000000, 0, False),
 ]
