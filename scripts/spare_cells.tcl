@@ -44,6 +44,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend others [centre $inst]
+
+  # Count only the registers of the control logic
+  # The SRAM clock branch buffers carry the name of their port controller, but they are clock cells.
+  if {![string match sg13g2_*df* [$master getName]] && ![string match sg13g2_dl* [$master getName]]} continue
   foreach pattern $spare_control {
     if {[string match $pattern $name]} {
       lappend control [centre $inst]
