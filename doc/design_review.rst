@@ -276,6 +276,66 @@ the RTL after freeze.
        the pack registers at each macro's pins are kept by a synthesis hook.
      - ``signoff-3``, ``signoff-4`` (rtl)
 
+Hand-off of release 1.0
+-----------------------
+
+Release 1.0 was read as a new user would take it over: the README, the run
+records, the flow, the ECO, the sign-off configurations, the pictures and the
+timing models, and one ``make signoff`` from a clean checkout, which gave
+SIGNOFF PASS for both levels with the figures of ``signoff-6``. The findings
+below were fixed for release 1.1. The traps that they hid are named in the
+fix column. Findings M1 to M4, E1 and the weight port assertion follow in
+sections of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - No spare cells, so no functional fix could be made in metal alone once
+       the masks are cut.
+     - high
+     - A flow stage after global placement adds 182 clusters of eleven gates
+       and a flop with their own ties, dont_touch except the flop, which
+       would stop the clock tree builder. Trap: a spare flop's clock pin is
+       tied, so ``check-modes`` reports it as unclocked and ``make test``
+       fails. The mode check leaves out the spare cells by name, the scan
+       check counts spare flops apart from any stray flop without scan, and
+       hold share leaves the spare area out of its cell area.
+     - ``make spare-cells`` on both revisions, trial ``spare-1``,
+       ``signoff-7`` (``runs/23_spare_cells.rst``)
+   * - H2
+     - The release bars needed two ``signoff`` commands typed by hand, and a
+       ``make signoff`` with ``--record --release`` stops, because
+       ``signoff`` refuses the two together.
+     - low
+     - ``make release`` runs the release bars on both levels, one after the
+       other, each with its own output folder.
+     - ``signoff-7`` (``runs/25_release.rst``)
+   * - H3
+     - The extra DRC decks were never run on a released GDS. Trap:
+       ``signoff/ife.toml`` sets ``extra_rules = false``, and a file that
+       includes it cannot set it back, so ``--only drc`` on it runs the main
+       deck alone.
+     - medium
+     - ``signoff/ife_decks.toml`` and ``signoff/ife_revb_decks.toml`` include
+       only the limits and the sources, name their revision's GDS and leave
+       the extra rules on. ``make decks`` runs them with a patience of 12.
+     - ``decks-1`` to ``decks-3`` (``runs/24_full_decks.rst``)
+   * - H4
+     - The cell-count row called the design twice its planned size, although
+       the plan's size had been corrected after the first synthesis.
+     - low
+     - The README gives the first synthesis at ``LEVELS = 2`` (67,752 logic
+       cells) and the corrected plan of about 68,000 beside the measured
+       figure.
+     - ``runs/synthesis.rst``
+
 Timing models read back
 -----------------------
 
@@ -337,11 +397,11 @@ models themselves.
        ``m_axis_*`` misses the 20 ps tolerance by 2 ps and the SoC's hold
        check at an output is optimistic by up to 20 ps.
      - high
-     - Open. Reading the parasitics again after the SDC in
-       ``flow/handoff.tcl`` removes the offset in a trial, in which every
-       port group of both revisions matched within 2 ps. The release views
-       are unchanged.
-     - ``make model-compare`` (fails on release 1.0)
+     - ``flow/handoff.tcl`` reads the parasitics again after the SDC. On
+       the views of release 1.1 every port group of both revisions matches
+       the flat design within 3 ps.
+     - ``make model-compare``: ``model-1`` fails on release 1.0,
+       ``model-2`` passes
 
 Rev B ECO
 ---------

@@ -163,10 +163,14 @@ grid of points on the rows. A site must reach every control register within
 150 um and 200 um that ``make spare-cells`` checks on the final database for
 the moves of legalization. The row points are there because the clock tree's
 upper buffers are placed in the gaps between groups of cells, after the
-spares. Control registers are found by name (``u_regs``, ``u_shadow``,
+spares. Control logic is found by name (``u_regs``, ``u_shadow``,
 ``u_sequencer``, ``u_plan``, ``u_lead_plan``, the port controllers
 ``u_linestore.u_mem_*``, ``u_chroma`` and ``u_axis_out``), because in the flat
-netlist only registers keep the name of their module.
+netlist only registers and the tie cells of their reset pins keep the name of
+their module. The stage takes both, since the ties stand beside their
+registers. The final check counts the registers alone, because the SRAM clock
+branch buffers, which are added later, carry the name of their port
+controller too.
 
 A cluster is eleven cells in two rows: the gates in one, the flop and the
 three tie cells in the other. Each tie cell drives at most eight inputs, the

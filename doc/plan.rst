@@ -13,7 +13,9 @@ The block is ``ife_top``. It runs on ``core_clk`` at 85 MHz in IHP SG13G2, takes
 one pixel per clock in active lines, and holds its line stores in ten
 ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` macros. The parameter ``LEVELS`` sets the
 pyramid depth to 2 or 3. The block is built with ``LEVELS = 2``, the value
-whose first synthesis came nearer the planned 32,000 cells.
+whose first synthesis came nearer the planned 32,000 cells. That synthesis
+gave 67,752 logic cells at two levels and 105,727 at three, so the planned
+size was corrected to about 68,000 logic cells at ``LEVELS = 2``.
 
 The RTL is frozen at commit 17546f6, the last change to ``rtl/``, and the
 outline below was fixed from it. A later change to the RTL needs a reason from

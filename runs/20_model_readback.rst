@@ -165,7 +165,8 @@ With the load counted once, the comparison with the drivers grows at the slow
 corner, because the doubled load no longer offsets part of the clock edge's
 effect at the outputs.
 
-``flow/handoff.tcl`` and the views of release 1.0 were left as they are.
+The views of release 1.0 were left as they are. Release 1.1 takes the fix:
+``flow/handoff.tcl`` reads the parasitics again after the SDC.
 
 With the SDC's drivers
 ----------------------
@@ -201,6 +202,41 @@ have no input slew index. An earlier trial wrote the models with the drivers'
 slew given as ``set_input_transition`` and overshot to 55 ps the other way at
 the slow corner, so no model-side correction is kept.
 
+Latest sink and mean arrival
+----------------------------
+
+The functional slow model of release 1.0 gave ``core_clk`` a latest sink of
+3.00 ns, below sign-off's mean arrival at the registers of 3.05 ns. The two
+count from different points. Sign-off times the clock from the input of the
+SDC's ``sg13g2_buf_4`` driver, which takes about 0.205 ns (without derate) to
+drive the 151.6 fF port net and leaves a 0.25 ns edge, on which the tree
+inside runs slower. The model counts from the pin, with an ideal edge. Without
+the drivers, the flat design gives the registers a mean of 2.7976 ns, and with
+them 3.0555 ns. Derates are not the cause, since sign-off's mean lies midway
+between early and late arrivals and the flat run without derate gives the
+same 3.0555 ns. The model's latest sink is therefore not wrong, and the clock
+arcs agree with the flat design without drivers within a picosecond. What
+the models cannot carry is the effect of the edge, which the comparison with
+the drivers shows.
+
+Release 1.1
+-----------
+
+Run ``model-2`` built the views of ``signoff-7`` with the fixed
+``flow/handoff.tcl`` (``make handoff``) and compared them (``make -j4
+model-compare``). Every port group of both revisions, modes and corners
+agrees within 3 ps, and the target passes:
+
+::
+
+    reva  slow  s_axil_* outputs, irq    hold   -0.003 ns  (reva_func_slow)
+    model_compare: PASS, 8 cases within 0.020 ns
+
+With the constraints' drivers, which is not judged, the models differ from
+the flat design by up to 83 ps at the slow corner (``s_axil_*`` outputs and
+``irq``) and 18 ps at the fast corner. ``doc/integration.rst`` states these
+figures for the SoC's timing.
+
 Damaged model
 -------------
 
@@ -226,8 +262,8 @@ The folder variables of release 1.0 are left out of the commands above.
 Not run
 -------
 
-The views were not regenerated in the project's ``build/handoff``, and
-``make handoff-figures`` was not run. Only OpenROAD's timer was used, with one
+On release 1.0's views, the views were not regenerated in the project's
+``build/handoff``, and ``make handoff-figures`` was not run. Only OpenROAD's timer was used, with one
 corner at a time, as the models were written. The fast corner used the
 SRAM's -55 C view, as ``flow/handoff.tcl`` does. Sign-off was not run again.
 No damaged slow-corner model was tried.

@@ -35,3 +35,10 @@ signoff-5-revb,aa58ddf,rev B ECO and sign-off,1.975,0.000,0.022,0,0,1656295,same
 eco-t2,e43f5f0,rev B ECO third pass,1.975,0.000,0.022,,0,1656302,trial on signoff-5's second-pass database: 1 driver upsized 4 nets rerouted; sign-off of ife_revb without --record: 29 passed and record failed (figures against signoff-4's); worst slew 0.674 ns; 112 added 56 moved
 signoff-6,e43f5f0,sign-off (release 1.0),1.975,0.000,0.015,0,0,1653998,clean checkout; make signoff-flow SIGNOFF_ARGS=--record after a make signoff that built the flow and stopped at --record with --release; rev A SIGNOFF PASS (28 passed) and every project check passed; --release PASS (29 passed); netlist and DEF equal to signoff-5's; hold cells 0.43%; worst slew 1.080 ns
 signoff-6-revb,e43f5f0,rev B ECO and sign-off (release 1.0),1.975,0.000,0.022,0,0,1656302,same checkout; make eco then make signoff-revb SIGNOFF_ARGS=--record; SIGNOFF PASS (29 passed) and every project check passed; --release PASS (30 passed); 112 added (0.12%) 56 moved (0.06%); hold share 0.10%; worst slew 0.674 ns
+decks-1,ac3ea04,full DRC decks on release 1.0 rev A GDS,,,,,0,,signoff run of signoff/ife_decks.toml --only drc on signoff-6's GDS (SHA-256 593cf43e...4192); main deck and extra decks 1 2 3 5: 0 markers; extra decks 0 and 4 stopped after 142 min to free memory
+eco-t3,ac3ea04,rev B ECO with repeats,1.975,0.000,0.022,,0,1656302,trial of the ECO with repeats on signoff-6's rev A (eco files of ac3ea04 before two edits to eco.mk's report arguments): repair and two repeats; repeat 1 stop test not met (0.768 ns at _237155_/B); repeat 2 met at 0.010 ns tolerance (0.674 ns); netlist and DEF equal to signoff-6 rev B after buffer names; 59 min on a shared machine; no sign-off
+model-1,ac3ea04,timing models read back (release 1.0 views),,,,,,,model comparison of ac3ea04 on signoff-6's views without drivers or derates: FAIL; every output 14 to 24 ps late at the slow corner (m_axis_* setup -0.022 ns against 0.020); inputs within 0.5 ps; trial models with the parasitics read again after the SDC: PASS within 2 ps
+spare-1,3b5eccc,spare cells trial (rev A flow and sign-off),2.009,0.000,0.028,0,0,1685001,tiled sites; 171 clusters; rev A sign-off without --record: 28 passed and record failed (figures against signoff-6's); every project check passed but spare-cells: clkbuf_8_85__f_core_clk_root_regs 201.0 um from its nearest cluster; utilization 55.74%; 375 hold cells
+signoff-7,d68085b,sign-off (rev A),1.942,0.000,0.030,0,0,1685440,clean checkout; make signoff SIGNOFF_ARGS=--record; ife SIGNOFF PASS (29 passed); every project check passed but spare-cells: 60 SRAM clock branch buffers named after their port controller counted as control registers (158.4 um against 150); 182 clusters 1.86%; utilization 55.74%; worst slew 1.073 ns
+signoff-7-revb,d68085b,rev B ECO and sign-off,1.942,0.000,0.022,0,0,1687514,same make signoff; ECO repair pass and one repeat (stop test met at 0.010 ns); ife_revb SIGNOFF PASS (30 passed); 95 added 60 moved 149 resized; spare-cells failed as for rev A; eco-correlation PASS (0.6 ps); worst slew 0.675 ns
+model-2,d68085b,timing models read back (signoff-7 views),,,,,,,make handoff then make -j4 model-compare in signoff-7's checkout: PASS; 8 cases within 3 ps without drivers; with the constraints' drivers up to 83 ps at the slow corner and 18 ps at the fast corner (not judged)

@@ -21,7 +21,10 @@ inserts, which the floorplan stage removes.
 cells that sign-off allows (1.5 times the ceiling of 64,000), so three levels
 do not fit this implementation.
 
-At two levels the design is still 2.1 times its planned cell count. The
+After this run the plan's size was corrected to about 68,000 logic cells at
+``LEVELS = 2``, the figure of this synthesis. The specification's figure of
+about 32,000 cells still stands in the targets table. Against it, the design at
+two levels is 2.1 times its planned cell count. The
 difference is mostly flip-flops: 13,567 against about 9,000 in the plan. The
 line stores keep up to three prefetched words for each row that a stage
 reads, and the level-0 datapath carries a 13-row-deep pixel delay in flops to

@@ -9,109 +9,113 @@ flat, with `LEVELS = 2`.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows rev A's routed database from run `signoff-6`: the two macro
+The picture shows rev A's routed database from run `signoff-8`: the two macro
 rows at the north and south edges, the placed cells in the band between
-them, and the pins on the west, east and south edges (`runs/density.png`
-gives the cell density of the band). Rev B has the same floorplan.
+them, the 182 spare cell clusters (orange) and the pins on the west, east and
+south edges (`runs/density.png` gives the cell density of the band, with the
+clusters in blue). Rev B has the same floorplan.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit e43f5f0. Rev A (`ife`) and rev B (`ife_revb`) are both
-signed off.** Run `signoff-6` (`runs/19_release.rst`) worked in one clean
-checkout of e43f5f0. `make signoff SIGNOFF_ARGS="--record --release"` built
-rev A to GDS and then stopped at the sign-off step, since `signoff` refuses
-`--release` together with `--record`. In the same checkout the two halves of
-`make signoff` then ran with `SIGNOFF_ARGS=--record`: `make signoff-flow` (rev
-A's sign-off and checks, its flow up to date) and, with rev B's ECO built by
-`make eco` alongside, `make signoff-revb`. Both gave SIGNOFF PASS: `ife` with
-28 checks passed (lock, frozen, rebuilt, levels, faults and record not
-applicable) and `ife_revb` with 29 checks passed (lock, rebuilt, levels,
-faults and record not applicable). Every project check passed on both
-revisions (four-state simulation of the netlist, scan shift, utilization,
-clock report, hold share). `signoff run --release` then passed on each level
-(`ife`: 29 passed; `ife_revb`: 30 passed). `make handoff` in the same checkout built the
-views of both revisions, and the check of each LEF against its database
-passed. Rev A's netlist and DEF are byte for byte those of `signoff-5`, a
-complete `make signoff` from a clean checkout of aa58ddf, whose flow files
-e43f5f0 keeps. Later commits change only documents and records.
+**Release 1.1 is commit 8308218, and its sign-off run is under way.** Run
+`signoff-8`, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
+8308218, has signed off rev A (`ife`: SIGNOFF PASS, 29 checks passed; frozen,
+rebuilt, levels, faults and record not applicable), and every project check
+passed on rev A. Rev B and `make release` had not finished when this was
+written. Run `signoff-7`, the same command on d68085b, whose flow files
+8308218 keeps, built byte for byte the same `final.def` and `final.v` and
+signed off both levels, but failed the project's spare check, which counted
+the SRAM clock branch buffers as control registers (`runs/23_spare_cells.rst`).
+Release 1.1 adds spare cells for metal-only fixes, an ECO that repeats its
+pass until its own report meets the limits, `make release`, `make decks` for
+the full DRC decks, a read-back of the timing models (`make model-compare`),
+which found and fixed a fault in their output arcs, and a formal proof for the
+one surviving mutant.
+
+Release 1.0, commit e43f5f0, was signed off in run `signoff-6`
+(`runs/19_release.rst`). Its figures are in that record.
 
 ## Targets
 
 Rev A is the block as the flow builds it. Rev B is the automotive stepping,
 made from rev A's routed database by the ECO in `eco/`, with the
 specification's tighter hold uncertainty and transition limit. Every figure
-in this table comes from run `signoff-6` (commit e43f5f0), for each
-revision on its own database.
+in this table comes from run `signoff-7` (commit d68085b), for each revision
+on its own database; rev A's figures of `signoff-8` are the same.
 
 | Target | Required | Rev A | Rev B |
 | --- | --- | --- | --- |
 | Throughput | 1 pixel per clock in active lines | 1.0000 | same RTL |
 | Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | same RTL |
 | Output pixels | bit-exact with the model | 15 of 15 bench runs pass | same RTL |
-| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.975 ns | +1.975 ns |
-| Hold, 40 ps (rev A) or 60 ps (rev B) uncertainty, 190 or 210 ps between clocks | >= 0 at slow and fast | +0.124 ns slow, +0.015 ns fast | +0.104 ns slow, +0.022 ns fast |
-| Maximum transition, every net, both modes and corners | 1.2 ns (rev A), 0.75 ns (rev B) | 1.080 ns (slow corner) | 0.674 ns (slow corner) |
-| Clock slew at register pins (typical corner) | 150 ps | 94 ps | 94 ps |
-| Hold cells | under 8% of the cell area (rev B) | 432 delay cells, 0.43% of the cell area | 112 cells added by the ECO, all counted as hold cells: 0.10% of the cell area |
-| Cells added and moved by the ECO | at most 4% and 2% of rev A's instances | | 112 added (0.12%), 56 moved (0.06%), 153 resizings over the three passes |
-| Unchanged by the ECO | macros, pins, flops, clock tree topology, outline | | 0 changes (frozen check) |
+| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.942 ns | +1.942 ns |
+| Hold, 40 ps (rev A) or 60 ps (rev B) uncertainty, 190 or 210 ps between clocks | >= 0 at slow and fast | +0.117 ns slow, +0.030 ns fast | +0.096 ns slow, +0.022 ns fast |
+| Maximum transition, every net, both modes and corners | 1.2 ns (rev A), 0.75 ns (rev B) | 1.073 ns (slow corner) | 0.675 ns (slow corner) |
+| Clock slew at register pins (typical corner) | 150 ps | 90 ps | 91 ps |
+| Hold cells | under 8% of the cell area (rev B) | 442 delay cells, 0.44% of the cell area | 95 cells added by the ECO, all counted as hold cells: 0.08% of the cell area |
+| Cells added and moved by the ECO | at most 4% and 2% of rev A's instances | | 95 added (0.10%), 60 moved (0.06%), 149 resized, in a repair pass and one repeat |
+| Unchanged by the ECO | macros, pins, flops, clock tree topology, outline, spare cells | | 0 changes (frozen check); every spare cell in place (spare check) |
 | Equivalence | rev B to rev A's netlist and the frozen RTL | | routed netlist proved equal to the synthesized netlist of the frozen RTL that rev A is built from (`equiv`) and to the frozen RTL (`rtl`) |
-| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.037 ns | 1.037 ns |
-| `core_clk` register skew (slow corner) | no limit; the port budgets count from the mean | 0.428 ns | 0.426 ns |
-| Utilization (cells and macros over core) | 56% | 55.48%, fill left out | 55.50%, fill left out |
+| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.035 ns | 1.035 ns |
+| `core_clk` register skew (slow corner) | no limit; the port budgets count from the mean | 0.416 ns | 0.416 ns |
+| Spare cells | none required | 182 clusters, 31,371 um2 (1.86% of the cell area); every cell within 170.2 um, every control register within 120.3 um | the same cells, unchanged |
+| Utilization (cells and macros over core) | 56% | 55.74%, fill left out | 55.76%, fill left out |
 | Outline | about 1.5:1 at 56% | core 4,216.80 x 2,808.54 um, die 4,226.40 x 2,816.10 um (11,901,965 um2) | unchanged |
 | Pin edges, layers, scan | video in west, video out east, rest south; Metal1 to Metal5; 8 chains | met, 8 chains of 1,669 or 1,670 flops | unchanged |
-| Static IR drop | 3% per rail | 0.15% (1.75 mV) at 141.8 mW | 0.15% (1.76 mV) at 141.8 mW |
+| Static IR drop | 3% per rail | 0.15% (1.76 mV) at 141.8 mW | 0.15% (1.77 mV) at 141.8 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20, one survivor (see below) | same RTL |
-| DRC, LVS | clean | clean (main and well decks; extra decks left out, see below) | clean, as rev A |
-| Cells | about 32,000 | 65,086 logic cells, 13,358 registers | same netlist plus the ECO's cells |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below) | same RTL |
+| DRC, LVS | clean | clean in sign-off (main and well decks); main and extra decks 1 to 5 clean on this GDS, deck 0 still running (`runs/24_full_decks.rst`) | clean in sign-off; full decks under way |
+| Cells | about 32,000 | 65,086 logic cells and 13,358 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
-has a record in `runs/`: the clock tree in `runs/18_clock_balance.rst`, the
-rev B ECO in `runs/17_revb_eco.rst` and `runs/19_release.rst`, which also
-has the ECO's before-and-after table.
+has a record in `runs/`: the spare cells in `runs/23_spare_cells.rst`, the
+ECO's repeats in `runs/21_eco_convergence.rst`, the timing models in
+`runs/20_model_readback.rst`, the full DRC decks in `runs/24_full_decks.rst`
+and the release run in `runs/25_release.rst`.
 
 ## Closed and open
 
 Closed: the specification and reference model, the RTL at full size (ten
 macros, 1280-pixel lines, `LEVELS = 2`), the testbench with fifteen runs and
 mutants, the formal proofs, the constraints of both modes, the flow to GDS on
-the frozen outline with a repair stage on extracted wires, the clock tree
-with balanced gated branches and an SRAM branch, the sign-off of rev A, the
-rev B ECO and its sign-off, the hand-off views of both revisions and the
+the frozen outline with spare cells and a repair stage on extracted wires,
+the clock tree with balanced gated branches and an SRAM branch, the sign-off
+of rev A, the rev B ECO and its sign-off, the release bars of both levels,
+the hand-off views of both revisions with their read-back, and the
 integration notes (`doc/integration.rst`). The RTL was frozen at 17546f6 and
 changed once since, for the registers that the RTL match could not pair
 (`runs/16_closure.rst`).
 
 Open, and listed as weaknesses:
 
-- The cell count is twice the planned 32,000 cells (65,086 logic cells). Most
-  of the difference is flip-flops (13,358 against about 9,000), in the line
-  stores' prefetch words and the level-0 pixel delays.
+- The cell count is above the specification's 32,000 cells (65,086 logic
+  cells). The plan was corrected to about 68,000 after the first synthesis;
+  most of the difference from 32,000 is flip-flops (13,358 against about
+  9,000), in the line stores' prefetch words and the level-0 pixel delays.
 - At `LEVELS = 3` the netlist has 105,727 logic cells, more than sign-off
   allows, so the block is built with two levels.
-- One mutant survives (`ife_port.sv`, reader 2 of the M2 port stuck out of
-  the valid logic). A formal proof shows that the plan rows its readers follow
-  are paired, but the proof that the mutant is unreachable at the port did
-  not converge, and no test catches it.
-- The extra DRC decks are left out of sign-off, as at a release of this size.
-  Decks 1, 2, 3 and 5 were clean in `signoff-1`, and decks 0 and 4 did not
-  finish in an hour; none was run on release 1.0's GDS.
-- The ECO's routing can lengthen nets that it did not change (one in
-  `signoff-5`, `runs/19_release.rst`). The third pass catches what the
-  second pass's routing does, but the third pass's own routing is seen only
-  by sign-off.
-- Release 1.0's verdicts come from the two halves of `make signoff` run one
-  after the other in the clean checkout, not from one `make signoff`
-  invocation, because the first invocation was given `--record` and
-  `--release` together and stopped at its sign-off step.
-- The timing models' latest `core_clk` sink at the slow corner (3.00 ns)
-  lies below sign-off's mean arrival at the registers (3.05 to 3.06 ns); the
-  difference was not analysed.
-- In `signoff-4` the ECO's own final report read one rerouted net at
-  0.824 ns where sign-off read 0.675 ns; that net is no longer rerouted, and
-  the difference was not explained.
+- Sign-off still counts one surviving mutant (`ife_port.sv`, line 40, reader
+  2 of the weight port left out of `request_valid`). `make formal` proves by
+  k-induction that reader 2 never asks alone while the port advances, which
+  makes the mutant equivalent, but the proof covers one frame of any legal
+  size after each core reset, without stalls, and the arguments for stalls
+  and frame ends are not proved (`runs/22_weight_port_proof.rst`).
+- Extra DRC deck 0 had not finished on rev A's GDS after two hours, and the full decks on rev B's GDS were under way (`runs/24_full_decks.rst`).
+- The timing models' clock arcs start at an ideal edge on the clock pin and
+  have no input-slew index. With the constraints' `sg13g2_buf_4` driving the
+  clock pins, the flat design's port arcs move by up to 83 ps more
+  than the models follow at the slow corner (18 ps at the fast
+  corner); `doc/integration.rst` gives the figures.
+- The spare check judges the reach from the centre of each cluster to the
+  centre of each cell, and finds control logic by the names of its
+  registers. Combinational control cells, whose names the flat netlist does
+  not keep, are held only to the 200 um reach of every cell.
+- In `signoff-4` the ECO read one buffered clock net at 0.824 ns where
+  sign-off read 0.675 ns. The ECO's report agrees with sign-off within
+  0.6 ps on the same parasitics, and a pass's own report after repair reads a
+  buffered net on its old wire, which is the likely cause. Its logs are gone,
+  so it was not reproduced (`runs/21_eco_convergence.rst`).
 
 ## Using the repository
 
@@ -127,24 +131,36 @@ floorplan check and early sign-off, and runs the four-state simulation on the
 netlist. From a clean checkout it took 20 minutes on 15 cores.
 
 Other targets: `make model` (reference model and cases), `make formal`,
-`make flow-place`, `make flow-timing`, `make flow-cts`, `make flow-grt`,
-`make flow-route`, `make flow-repair`, `make flow-fill`, `make flow-gds`,
-`make eco` (rev B), `make xcheck`, `make scan-shift`, `make utilization`,
-`make picture`, `make handoff` (after `make signoff`: GDS, LEF, netlist, SPEF,
-SDC and timing models of both revisions, in `build/handoff/reva` and
-`build/handoff/revb`), `make handoff-figures HANDOFF_RUN=NAME` (the timing
-models' tables in `doc/model_figures.rst`).
+`make formal-reach` (the weight port's cover and its failing unpaired case,
+about 25 minutes, outside CI), `make flow-place`, `make flow-timing`,
+`make flow-spares`, `make flow-cts`, `make flow-grt`, `make flow-route`,
+`make flow-repair`, `make flow-fill`, `make flow-gds`, `make eco` (rev B),
+`make xcheck`, `make scan-shift`, `make utilization`, `make spare-cells`,
+`make picture`, and after `make signoff`: `make eco-correlation` (the ECO's
+report on sign-off's parasitics of rev B, against sign-off's figures),
+`make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models of both
+revisions, in `build/handoff/reva` and `build/handoff/revb`), `make -j4
+model-compare` (the timing models against the flat design, after `make
+handoff`), `make handoff-figures HANDOFF_RUN=NAME` (the timing models' tables
+in `doc/model_figures.rst`) and `make decks` (the main and extra DRC decks on
+both GDS files, several hours).
+
+### Release procedure
+
+Run these two commands in a clean checkout, one after the other:
+
+    make signoff SIGNOFF_ARGS=--record
+    make release
 
 `make signoff` builds rev A to GDS, remaking only the stages whose inputs
 changed, applies the rev B ECO to rev A's routed database, and runs the full
-sign-off and the project's own checks on both revisions. Run it in a
-clean checkout for a release, and add `SIGNOFF_ARGS=--record` to renew
-`runs/signoff.csv`. The release bars come from `signoff run signoff/ife.toml
---release` and `signoff run signoff/ife_revb.toml --release` afterwards, in the
-same checkout; `signoff` refuses `--release` together with `--record`. In `signoff-6`
-rev A's flow took about 45 minutes on eight threads and its sign-off
-and checks about 35; rev B's ECO took about 35 and its sign-off
-and checks about 37, outside CI.
+sign-off and the project's own checks on both revisions. `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`. `make release` then applies `signoff run --release`
+to `ife` and `ife_revb`, one after the other, with the output folders
+`build/signoff/ife_release` and `build/signoff/ife_revb_release`; `signoff`
+refuses `--release` together with `--record`, so the two cannot be one run.
+In `signoff-7`, `make signoff` took 158 minutes on eight threads, outside CI. Run `make handoff` and `make
+decks` afterwards for the deliverables.
 
 ### Tools
 
@@ -166,11 +182,11 @@ and checks about 37, outside CI.
 | `tb/` | self-checking testbench |
 | `model/` | bit-exact reference model and the generator of the test cases |
 | `tests/` | test cases, four-state and scan benches |
-| `formal/` | proofs of the register commit rules and of the row plan |
+| `formal/` | proofs of the register commit rules, the row plan and the weight port |
 | `constraints/` | SDC of each mode |
 | `flow/` | synthesis settings, the physical flow stages and the hand-off views |
 | `eco/` | the rev B ECO and its constraints |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, design review, physical flow, integration notes |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records, spare cell reports and the layout pictures |
