@@ -308,7 +308,7 @@ sections of their own.
        check counts spare flops apart from any stray flop without scan, and
        hold share leaves the spare area out of its cell area.
      - ``make spare-cells`` on both revisions, trial ``spare-1``,
-       ``signoff-7`` (``runs/23_spare_cells.rst``)
+       ``signoff-7``, ``signoff-8`` (``runs/23_spare_cells.rst``)
    * - H2
      - The release bars needed two ``signoff`` commands typed by hand, and a
        ``make signoff`` with ``--record --release`` stops, because
@@ -316,7 +316,7 @@ sections of their own.
      - low
      - ``make release`` runs the release bars on both levels, one after the
        other, each with its own output folder.
-     - ``signoff-7`` (``runs/25_release.rst``)
+     - ``signoff-8`` (``runs/25_release.rst``)
    * - H3
      - The extra DRC decks were never run on a released GDS. Trap:
        ``signoff/ife.toml`` sets ``extra_rules = false``, and a file that
@@ -433,7 +433,8 @@ and a start from the filled final database leaves no room to legalize.
        when its report of both modes at both corners meets the limits less a
        tolerance of 0.010 ns, and fails after four repeats. Fill is placed
        once, after the last repeat.
-     - trial ``eco-t3`` and the correlation with ``signoff-6``
+     - trial ``eco-t3``, the correlation with ``signoff-6``, and
+       ``signoff-8``, whose ECO stopped after one repeat
        (``runs/21_eco_convergence.rst``)
 
 An assertion that the testbench cannot hold

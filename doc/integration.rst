@@ -10,10 +10,11 @@ limit. The ECO leaves the outline, pins, macros, flops and the clock tree's
 topology as they are, so both revisions fit the same slot and the same
 top-level wiring.
 
-Both revisions are signed off, as release 1.0: run ``signoff-6``, one
-``make signoff`` from a clean checkout of e43f5f0, gave SIGNOFF PASS for
-rev A and for rev B at the release bars. The figures in these notes come from
-that run and from the views that ``make handoff`` built from its databases,
+Both revisions are signed off, as release 1.1 (commit 8308218, run
+``signoff-8``, one ``make signoff`` from a clean checkout). The views were
+built by ``make handoff`` from the databases of ``signoff-7``, a clean
+``make signoff`` of d68085b, whose DEF, netlists and parasitics are byte for
+byte those of ``signoff-8``. The figures in these notes come from those runs,
 unless a figure names another run.
 
 Placement
@@ -83,16 +84,17 @@ writes from the functional-mode models (``scripts/model_figures.py``):
 
 The earliest ``core_clk`` sinks are the SRAM clock pins, which are clocked
 about 1 ns ahead of the registers on a branch of their own. At the slow
-corner the block's ``core_clk`` registers are reached at a mean of 3.05 ns
-(rev B) to 3.06 ns (rev A), with a spread of 0.43 ns, and the ``cfg_clk``
-registers at 3.14 ns, in sign-off's timing of ``signoff-6``. The models'
-figures above differ from these: they carry no derate, give the earliest
-and latest sink rather than the registers' mean, and start at an ideal edge on
-the clock pin. Sign-off's arrivals start at the input of the constraints'
-``sg13g2_buf_4`` driver. Its delay into the 151.6 fF port net of
-``core_clk`` (about 0.2 ns) and its 0.25 ns edge put the registers 0.26 ns
-later. Without that driver they are reached at a mean of 2.80 ns at the slow
-corner, below the models' latest sink of 3.00 ns.
+corner the block's ``core_clk`` registers are reached at a mean of 3.18 ns
+in both revisions, with a spread of 0.42 ns, and the ``cfg_clk`` registers
+at 3.04 ns, in the flat timing of ``make model-compare`` on the databases of
+``signoff-7``, with the constraints' drivers. The models' figures above
+differ from these: they carry no derate, give the earliest and latest sink
+rather than the registers' mean, and start at an ideal edge on the clock pin.
+The flat timing starts at the input of the constraints' ``sg13g2_buf_4``
+driver. Its delay into the 151.6 fF port net of ``core_clk`` (about 0.2 ns)
+and its 0.25 ns edge put the registers about 0.34 ns later. Without that
+driver they are reached at a mean of 2.84 ns at the slow corner, below the
+models' latest sink of 3.04 ns.
 
 Resets
 ------
@@ -163,12 +165,12 @@ Tie ``scan_en`` and ``test_mode`` low in functional mode, since the functional
 constraints hold them at 0 by case analysis. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. The eight chains are stitched by placement
 and balanced to within one flop: chains 0 to 5 hold 1,670 flops and chains 6
-and 7 hold 1,669, in both revisions (``signoff-6``). Chain 3 starts with the 90
+and 7 hold 1,669, in both revisions (``signoff-7``). Chain 3 starts with the 90
 ``cfg_clk`` flops, so ``scan_in[3]`` is captured on the ``cfg_clk`` tree, and
 then passes through a lockup latch to the ``core_clk`` tree. The 150 ps port
 skew holds in shift too, because the shift constraints add it between the two
 trees. The block's own scan shift simulation shifts every chain at 20 MHz, on each
-revision's routed netlist (``signoff-6``).
+revision's routed netlist (``signoff-7``).
 
 Shift never writes a macro, because ``test_mode`` holds the memory enables off.
 The macros' BIST pins are tied off inside the block, so the SoC cannot reach
@@ -197,7 +199,7 @@ on ``VSS``). If your straps lie elsewhere, the block's figure no longer
 applies.
 
 The static IR drop inside the block, from the crossings to the cells, is
-0.15% (1.75 mV in rev A, 1.76 mV in rev B) at 141.8 mW (``signoff-6``), with the activity of the
+0.15% (1.76 mV in rev A, 1.77 mV in rev B) at 141.8 mW (``signoff-7``), with the activity of the
 testbench's sustained workload. The limit is 3% on each rail for the block and
 the SoC together, because their drops add, so budget your grid above the
 block for that sum.
@@ -259,7 +261,7 @@ without the procedures that the block's own SDC sources. Use it with the
 netlist and parasitics for block-level or flat timing. In ``signoff-2``, read
 in OpenSTA one corner at a time, rev A's views of that run gave the worst
 slacks that its sign-off reported; that comparison was not repeated on the
-views of ``signoff-6``.
+views of release 1.1.
 
 Each timing model is written by an OpenROAD run of its own, with one corner
 loaded, because with several corners loaded the fast model gets the slow
@@ -304,31 +306,27 @@ or absent in it. Note the following when you time the SoC with it.
   ``scan_en`` and ``test_mode`` at 0, and the shift models at 1.
 
 The models were read back against the flat block, with the derates removed and
-without input drivers, as they were made (run record
-``runs/20_model_readback.rst``). The clock tree paths and every setup and
-hold arc of the inputs match the flat block within 0.5 ps. The
-clock-to-output arcs of release 1.0 are late by 14 to 24 ps at the slow
-corner and 6 to 9 ps at the fast corner, because the 15 fF output load is
-counted twice when the models are written. Their setup figures are therefore
-pessimistic, and their hold figures at the outputs optimistic by up to 20 ps,
-so keep that much hold margin on the paths that the block's outputs launch.
+without input drivers, as they were made (``make model-compare``, run record
+``runs/20_model_readback.rst``). On the views of release 1.1 every setup,
+hold and clock-to-output arc of both revisions matches the flat block within
+3 ps. The clock-to-output arcs of release 1.0 were late by 14 to 24 ps at the
+slow corner, because the 15 fF output load was counted twice when the models
+were written, so do not mix views of the two releases.
 
-At the slow corner, a 0.25 ns edge at ``core_clk`` (the block's own
-``sg13g2_buf_4`` driver) moves the port arcs by up to 90 ps more than the
-models follow, because their clock arcs have no input slew index. At the fast
-corner the figure is 20 ps. With that driver in front of both the model and
-the flat block, the two differ by up to 73 ps at the slow corner (``s_axil_*``
-outputs and ``irq``) and 19 ps at the fast corner. Where that matters, time
-the block's ports with the netlist and parasitics, or add the difference to
-your margins.
+The models' clock arcs start at an ideal edge on the clock pin and have no
+input slew index. With a ``sg13g2_buf_4`` driving each clock pin, as the
+block's own constraints assume, the flat block's port arcs differ from the
+models by up to 83 ps at the slow corner (``s_axil_*`` outputs and ``irq``)
+and 18 ps at the fast corner. Where that matters, time the block's ports
+with the netlist and parasitics, or add the difference to your margins.
 
 Figures that rest on the SRAM views
 -----------------------------------
 
 The SRAM timing comes from the kit's Liberty views of
 ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` at the slow, typical and fast corners, and
-was not characterized by this project. The block's setup slack (+1.975 ns in both revisions
-in ``signoff-6``), which the SRAM read paths bind, the SRAM clock advance, the
+was not characterized by this project. The block's setup slack (+1.942 ns in both revisions
+in ``signoff-7``), which the SRAM read paths bind, the SRAM clock advance, the
 hold at the SRAM pins, and the power figure all rest on those views. The port
 arcs of the timing models do not, because every port is registered at the
 block's edge and no port path reaches a macro.
@@ -407,7 +405,7 @@ Cells                              as built                            at most 4
                                                                        hold buffers under 8% of the
                                                                        cell area
 Hand-off folder                    ``build/handoff/reva``              ``build/handoff/revb``
-Sign-off                           ``signoff-6``, PASS                 ``signoff-6``, PASS
+Sign-off                           ``signoff-8``, PASS                 ``signoff-8``, PASS
 =================================  ==================================  ==================================
 
 The abstracts of the two revisions have the same outline and pins. Their GDS,

@@ -205,3 +205,33 @@ The spare cell check ran on a design without spare cells and was not seen to
 fail. The stop test was seen to fail on the first repeat above, and, by hand,
 on reports with a missing line, an unparsed line, hold at 0.008 ns and a
 transition at 0.745 ns.
+
+Release 1.1
+-----------
+
+In ``signoff-8`` the ECO ran on rev A of release 1.1, which carries 182 spare
+clusters. The repair pass and one repeat were enough, and the stop test was
+met on the first repeat's own extraction:
+
+.. code-block:: none
+
+   eco-stop: func slow transition 0.675 ns at output37864/A, at most 0.740 ns: met
+   eco-stop: func fast hold WNS 0.022 ns, at least 0.010 ns: met
+   eco-stop: met with a tolerance of 0.010 ns
+   eco: repeat 1 written as build/revb/route.odb
+
+=====================  ========================  ==============  ==============  ==============
+Pass                   Added, resized, moved     Nets rerouted   Worst           Hold WNS, fast
+                       (ECO's own count)                         transition      corner
+=====================  ========================  ==============  ==============  ==============
+repair                 112, 144, 58              572             not reported    not reported
+repeat 1               2, 5, 2                   21              0.675 ns        +0.022 ns
+=====================  ========================  ==============  ==============  ==============
+
+Sign-off's frozen check counts 95 cells added, 60 moved and 149 resized
+against rev A, 0.10% and 0.06% of rev A's instances. Each pass reported
+``spare cells 2548, none changed``, and the spare check on rev B's final
+database passed. ``make eco-correlation`` ran inside ``make signoff`` on
+sign-off's parasitics of rev B and passed with a largest difference of
+0.6 ps, within the 0.010 ns tolerance. The spare check in the ECO was thus
+seen to hold on a design with spares, but still not seen to fail.

@@ -91,6 +91,25 @@ none changed`` after the repair pass and the repeat, and the spare check on
 rev B's final database passed with the same figures as rev A. The layout and
 density pictures in ``runs/`` mark each cluster.
 
+The checks that were taught about the spares were each seen to fail on a
+placed database with one unclocked flop that is not a spare (``stray_flop``)
+beside one spare flop. ``check-modes`` left out the spare's clock pin and
+failed on the other:
+
+.. code-block:: none
+
+   check: 1 spare cell pins left out
+   Warning: There are 2 unclocked register/latch pins.
+     stray_flop/CLK
+   Error: check_mode.tcl, 51 func mode: check_setup found the items above
+
+and the scan check counted the spare apart and failed on the stray flop:
+
+.. code-block:: none
+
+   scan_shift: 13358 scan flops, 1 spare flops and 1 other flops without scan
+   scan_shift: FAIL 1 flops without scan besides the spares
+
 Not checked: the reach is measured between the centres of the cluster and of
 the cell, and the control logic is found by the names of its registers, so
 combinational control cells are held only to the 200 um reach. No metal-only

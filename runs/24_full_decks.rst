@@ -43,23 +43,45 @@ Release 1.1 (decks-2 and decks-3)
 ----------------------------------
 
 ``make decks-ife`` (run ``decks-2``) took rev A's GDS of ``signoff-7``
-(SHA-256 67fc4c8f...12b1, the hand-off's ``ife_top.gds``) through the decks
-from 12:50, beside the rest of the release work. The GDS of ``signoff-8``
-has the same size and differs from it in 1,278 bytes, every one of them in
-the date fields of the library and cell headers, which the stream-out writes.
+(SHA-256 67fc4c8f...12b1, the hand-off's ``ife_top.gds``) through the main
+deck and all six extra decks, from 12:50, beside the rest of the release
+work. Every deck ran to its end, in 142 minutes, without a marker:
 
-=====================  =======  ==============
-Deck                   Markers  Time
-=====================  =======  ==============
-main, front end        0        9.6 min
-main, back end         0        8.6 min
-main, wells            0        8.4 min
-extra 1                0        14.3 min
-extra 2                0        17.8 min
-extra 3                0        18.2 min
-extra 5                0        11.3 min
-extra 4                0        117.7 min
-extra 0                running  not finished after 120 min
-=====================  =======  ==============
+.. code-block:: none
 
-Run ``decks-3`` on rev B's GDS of ``signoff-7`` (SHA-256 afdc80ba...0087) was under way when this was written.
+   67fc4c8f49e34bcc69d8a874b8545df1bc23debdd719a27ed99a3952042d12b1  build/flow/final.gds
+   PASS  drc          3 of 3 items passed, 8569 s
+   decks: ife took 142 minutes, exit 0
+
+The GDS of ``signoff-8``, the release run, has the same size and differs from
+it in 1,278 bytes, every one of them in the date fields of the library and
+cell headers, which the stream-out writes. The DEF and netlist that both were
+streamed from are byte for byte the same.
+
+``make decks-ife_revb`` (run ``decks-3``) took rev B's GDS of ``signoff-7``
+(SHA-256 afdc80ba...0087, the hand-off's) through the same decks. A first
+attempt at 14:19 was ended by the kernel's memory limit, while three sign-off
+runs and rev A's decks shared the machine. The second began at 14:57. Its
+deck 0 was stopped after 10 minutes, again for memory, while rev B's
+sign-off reached its DRC and LVS steps. At rev A's pace it would not have
+finished before the release had to land.
+
+=====================  =============  =============  =============  =============
+Deck                   Rev A markers  Rev A time     Rev B markers  Rev B time
+=====================  =============  =============  =============  =============
+main, front end        0              9.6 min        0              9.9 min
+main, back end         0              8.6 min        0              9.0 min
+main, wells            0              8.4 min        0              8.4 min
+extra 1                0              14.3 min       0              14.8 min
+extra 2                0              17.8 min       0              18.6 min
+extra 3                0              18.2 min       0              19.0 min
+extra 5                0              11.3 min       0              11.6 min
+extra 4                0              117.7 min      running        not finished when this was written
+extra 0                0              132.3 min      not run        stopped after 10 min
+=====================  =============  =============  =============  =============
+
+No marker was found, so no stage of the flow was changed. Extra deck 0 has
+not been run on rev B's GDS, and rev B's verdict from ``make decks`` is
+therefore not clean, whatever the other decks show. Plan about 2.5 hours and
+25 GB for one revision's full decks at this size, and do not run them beside
+a sign-off run at its DRC and LVS steps.

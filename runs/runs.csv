@@ -42,3 +42,6 @@ spare-1,3b5eccc,spare cells trial (rev A flow and sign-off),2.009,0.000,0.028,0,
 signoff-7,d68085b,sign-off (rev A),1.942,0.000,0.030,0,0,1685440,clean checkout; make signoff SIGNOFF_ARGS=--record; ife SIGNOFF PASS (29 passed); every project check passed but spare-cells: 60 SRAM clock branch buffers named after their port controller counted as control registers (158.4 um against 150); 182 clusters 1.86%; utilization 55.74%; worst slew 1.073 ns
 signoff-7-revb,d68085b,rev B ECO and sign-off,1.942,0.000,0.022,0,0,1687514,same make signoff; ECO repair pass and one repeat (stop test met at 0.010 ns); ife_revb SIGNOFF PASS (30 passed); 95 added 60 moved 149 resized; spare-cells failed as for rev A; eco-correlation PASS (0.6 ps); worst slew 0.675 ns
 model-2,d68085b,timing models read back (signoff-7 views),,,,,,,make handoff then make -j4 model-compare in signoff-7's checkout: PASS; 8 cases within 3 ps without drivers; with the constraints' drivers up to 83 ps at the slow corner and 18 ps at the fast corner (not judged)
+decks-2,d68085b,full DRC decks on signoff-7's rev A GDS,,,,,0,,make decks-ife; GDS SHA-256 67fc4c8f...12b1 (the hand-off's); main deck and all six extra decks 0 markers; extra 4 118 min and extra 0 132 min; 142 min in all; drc PASS
+signoff-8,8308218,sign-off (release 1.1),1.942,0.000,0.030,0,0,1685440,clean checkout beside the lock; make signoff SIGNOFF_ARGS=--record 158 min exit 0; ife SIGNOFF PASS (29 passed) and every project check passed; final.def and final.v equal to signoff-7's; 182 spare clusters 1.86%; utilization 55.74%; hold cells 0.44%; worst slew 1.073 ns
+signoff-8-revb,8308218,rev B ECO and sign-off (release 1.1),1.942,0.000,0.022,0,0,1687514,same make signoff; ECO repair pass and one repeat (stop test met); ife_revb SIGNOFF PASS (30 passed) and every project check passed; 95 added (0.10%) 60 moved (0.06%) 149 resized; hold share 0.08%; eco-correlation 0.6 ps; worst slew 0.675 ns

@@ -17,20 +17,24 @@ clusters in blue). Rev B has the same floorplan.
 
 ## Release 1.1
 
-**Release 1.1 is commit 8308218, and its sign-off run is under way.** Run
-`signoff-8`, one `make signoff SIGNOFF_ARGS=--record` in a clean checkout of
-8308218, has signed off rev A (`ife`: SIGNOFF PASS, 29 checks passed; frozen,
-rebuilt, levels, faults and record not applicable), and every project check
-passed on rev A. Rev B and `make release` had not finished when this was
-written. Run `signoff-7`, the same command on d68085b, whose flow files
-8308218 keeps, built byte for byte the same `final.def` and `final.v` and
-signed off both levels, but failed the project's spare check, which counted
-the SRAM clock branch buffers as control registers (`runs/23_spare_cells.rst`).
+**Release 1.1 is commit 8308218. Rev A (`ife`) and rev B (`ife_revb`) are both
+signed off.** Run `signoff-8` was one `make signoff SIGNOFF_ARGS=--record`
+in a clean checkout of 8308218, which took 158 minutes on eight threads and
+ended with exit 0: `ife` SIGNOFF PASS (29 checks passed; frozen, rebuilt,
+levels, faults and record not applicable) and `ife_revb` SIGNOFF PASS (30
+passed; rebuilt, levels, faults and record not applicable), and every project
+check passed on both revisions. `make release` in the same checkout was
+still running when this was written. The hand-off views and the full DRC decks were made from
+run `signoff-7`, a clean `make signoff` of d68085b, whose flow files 8308218
+keeps: its DEF, netlists, parasitics and sign-off figures are those of
+`signoff-8`, and its GDS files differ only in the dates of their headers.
+`runs/25_release.rst` has the record.
+
 Release 1.1 adds spare cells for metal-only fixes, an ECO that repeats its
 pass until its own report meets the limits, `make release`, `make decks` for
 the full DRC decks, a read-back of the timing models (`make model-compare`),
-which found and fixed a fault in their output arcs, and a formal proof for the
-one surviving mutant.
+which found and fixed a fault in their output arcs, and a formal proof for
+the one surviving mutant.
 
 Release 1.0, commit e43f5f0, was signed off in run `signoff-6`
 (`runs/19_release.rst`). Its figures are in that record.
@@ -40,8 +44,8 @@ Release 1.0, commit e43f5f0, was signed off in run `signoff-6`
 Rev A is the block as the flow builds it. Rev B is the automotive stepping,
 made from rev A's routed database by the ECO in `eco/`, with the
 specification's tighter hold uncertainty and transition limit. Every figure
-in this table comes from run `signoff-7` (commit d68085b), for each revision
-on its own database; rev A's figures of `signoff-8` are the same.
+in this table comes from run `signoff-8` (commit 8308218), for each revision
+on its own database.
 
 | Target | Required | Rev A | Rev B |
 | --- | --- | --- | --- |
@@ -65,7 +69,7 @@ on its own database; rev A's figures of `signoff-8` are the same.
 | Static IR drop | 3% per rail | 0.15% (1.76 mV) at 141.8 mW | 0.15% (1.77 mV) at 141.8 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below) | same RTL |
-| DRC, LVS | clean | clean in sign-off (main and well decks); main and extra decks 1 to 5 clean on this GDS, deck 0 still running (`runs/24_full_decks.rst`) | clean in sign-off; full decks under way |
+| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on this GDS (`decks-2`) | clean in sign-off; main deck and extra decks 1, 2, 3 and 5 clean, extra deck 4 still running when this was written, extra deck 0 not run (`decks-3`) |
 | Cells | about 32,000 | 65,086 logic cells and 13,358 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -101,16 +105,25 @@ Open, and listed as weaknesses:
   makes the mutant equivalent, but the proof covers one frame of any legal
   size after each core reset, without stalls, and the arguments for stalls
   and frame ends are not proved (`runs/22_weight_port_proof.rst`).
-- Extra DRC deck 0 had not finished on rev A's GDS after two hours, and the full decks on rev B's GDS were under way (`runs/24_full_decks.rst`).
+- Extra DRC deck 0 has not been run on rev B's GDS. It took 132 minutes on
+  rev A's and was stopped on rev B's for memory, beside the release runs
+  (`runs/24_full_decks.rst`).
 - The timing models' clock arcs start at an ideal edge on the clock pin and
   have no input-slew index. With the constraints' `sg13g2_buf_4` driving the
-  clock pins, the flat design's port arcs move by up to 83 ps more
-  than the models follow at the slow corner (18 ps at the fast
-  corner); `doc/integration.rst` gives the figures.
+  clock pins of both, the models and the flat design differ by up to 83 ps
+  at the slow corner and 18 ps at the fast corner (`doc/integration.rst`).
 - The spare check judges the reach from the centre of each cluster to the
   centre of each cell, and finds control logic by the names of its
   registers. Combinational control cells, whose names the flat netlist does
   not keep, are held only to the 200 um reach of every cell.
+- The hand-off views and the full DRC decks of release 1.1 were made from
+  `signoff-7`'s databases, not from `signoff-8`'s. The DEF, netlists,
+  parasitics and sign-off figures of the two runs are the same, and their GDS
+  files differ only in header dates, so the SHA-256 in the DRC record is that
+  of the hand-off's GDS but not that of `signoff-8`'s.
+- The ECO's own guard on the spare cells (a pass stops if a spare was
+  removed, resized or moved) has not been seen to fail on a bad input, and no
+  metal-only fix has been tried on the spares.
 - In `signoff-4` the ECO read one buffered clock net at 0.824 ns where
   sign-off read 0.675 ns. The ECO's report agrees with sign-off within
   0.6 ps on the same parasitics, and a pass's own report after repair reads a
@@ -159,7 +172,8 @@ renews `runs/signoff.csv`. `make release` then applies `signoff run --release`
 to `ife` and `ife_revb`, one after the other, with the output folders
 `build/signoff/ife_release` and `build/signoff/ife_revb_release`; `signoff`
 refuses `--release` together with `--record`, so the two cannot be one run.
-In `signoff-7`, `make signoff` took 158 minutes on eight threads, outside CI. Run `make handoff` and `make
+In `signoff-8`, `make signoff` took 158 minutes on eight threads
+outside CI. Run `make handoff` and `make
 decks` afterwards for the deliverables.
 
 ### Tools
