@@ -76,9 +76,17 @@ extra 1                0              14.3 min       0              14.8 min
 extra 2                0              17.8 min       0              18.6 min
 extra 3                0              18.2 min       0              19.0 min
 extra 5                0              11.3 min       0              11.6 min
-extra 4                0              117.7 min      running        not finished when this was written
+extra 4                0              117.7 min      0              127.2 min
 extra 0                0              132.3 min      not run        stopped after 10 min
 =====================  =============  =============  =============  =============
+
+The run ended as a check that could not run must end:
+
+.. code-block:: none
+
+   error run: klayout exited with -9: no output; see .../ife_revb_decks/drc/extra0.log
+   SIGNOFF FAIL ife_revb_decks (not signed off): 0 passed; failed: drc
+   decks: ife_revb took 138 minutes, exit 1
 
 No marker was found, so no stage of the flow was changed. Extra deck 0 has
 not been run on rev B's GDS, and rev B's verdict from ``make decks`` is

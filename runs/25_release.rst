@@ -16,14 +16,20 @@ Item                                Rev A (``ife``)                 Rev B (``ife
 Not applicable                      frozen, rebuilt, levels,        rebuilt, levels, faults,
                                     faults, record                  record
 Project checks                      all passed                      all passed
-``make release``                    running                         running
+``make release``                    SIGNOFF PASS, 30 passed         SIGNOFF PASS, 31 passed
 ==================================  ==============================  ==============================
 
 The project checks are the four-state simulation of the routed netlist,
 the scan shift, utilization, the clock report, hold share, the spare cells
 and, for rev B, the ECO's correlation with sign-off. ``make signoff`` took
-158 minutes and ended with exit 0. ``make release`` was still
-running when this was written.
+158 minutes and ended with exit 0, and ``make release``
+53 minutes, also with exit 0:
+
+.. code-block:: none
+
+   SIGNOFF PASS ife: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ife_revb: 31 passed; not applicable: rebuilt, levels, faults
+   release: both levels passed the release bars
 
 Figures
 -------
@@ -66,8 +72,8 @@ What was built from the release
 * ``make -j4 model-compare`` on those views passed within 3 ps, after the
   fix of the models' output arcs (``runs/20_model_readback.rst``).
 * ``make decks`` ran every deck to its end on rev A's GDS without a marker.
-  On rev B's GDS the main deck and extra decks 1, 2, 3 and 5 were clean,
-  extra deck 4 was still running, and extra deck 0 was not run (``runs/24_full_decks.rst``).
+  On rev B's GDS the main deck and extra decks 1 to 5 were clean, and extra
+  deck 0 was not run (``runs/24_full_decks.rst``).
 * The layout and density pictures in ``runs/`` were drawn from
   ``signoff-8``'s rev A, with the spare clusters marked.
 

@@ -45,3 +45,5 @@ model-2,d68085b,timing models read back (signoff-7 views),,,,,,,make handoff the
 decks-2,d68085b,full DRC decks on signoff-7's rev A GDS,,,,,0,,make decks-ife; GDS SHA-256 67fc4c8f...12b1 (the hand-off's); main deck and all six extra decks 0 markers; extra 4 118 min and extra 0 132 min; 142 min in all; drc PASS
 signoff-8,8308218,sign-off (release 1.1),1.942,0.000,0.030,0,0,1685440,clean checkout beside the lock; make signoff SIGNOFF_ARGS=--record 158 min exit 0; ife SIGNOFF PASS (29 passed) and every project check passed; final.def and final.v equal to signoff-7's; 182 spare clusters 1.86%; utilization 55.74%; hold cells 0.44%; worst slew 1.073 ns
 signoff-8-revb,8308218,rev B ECO and sign-off (release 1.1),1.942,0.000,0.022,0,0,1687514,same make signoff; ECO repair pass and one repeat (stop test met); ife_revb SIGNOFF PASS (30 passed) and every project check passed; 95 added (0.10%) 60 moved (0.06%) 149 resized; hold share 0.08%; eco-correlation 0.6 ps; worst slew 0.675 ns
+release-8,8308218,release bars (release 1.1),,,,,,,make release in signoff-8's checkout after make signoff: 53 min exit 0; ife SIGNOFF PASS (30 passed) and ife_revb SIGNOFF PASS (31 passed) at the release bars
+decks-3,d68085b,full DRC decks on signoff-7's rev B GDS,,,,,0,,make decks-ife_revb; GDS SHA-256 afdc80ba...0087 (the hand-off's); main deck and extra decks 1 to 5 0 markers (extra 4 127 min); extra 0 stopped after 10 min for memory, so drc FAIL (could not run); 138 min; a first attempt at 14:19 was ended by the kernel's memory limit

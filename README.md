@@ -23,8 +23,9 @@ in a clean checkout of 8308218, which took 158 minutes on eight threads and
 ended with exit 0: `ife` SIGNOFF PASS (29 checks passed; frozen, rebuilt,
 levels, faults and record not applicable) and `ife_revb` SIGNOFF PASS (30
 passed; rebuilt, levels, faults and record not applicable), and every project
-check passed on both revisions. `make release` in the same checkout was
-still running when this was written. The hand-off views and the full DRC decks were made from
+check passed on both revisions. `make release` in the same checkout then
+passed the release bars on both levels in 53 minutes (`ife`: 30 passed;
+`ife_revb`: 31 passed). The hand-off views and the full DRC decks were made from
 run `signoff-7`, a clean `make signoff` of d68085b, whose flow files 8308218
 keeps: its DEF, netlists, parasitics and sign-off figures are those of
 `signoff-8`, and its GDS files differ only in the dates of their headers.
@@ -45,7 +46,8 @@ Rev A is the block as the flow builds it. Rev B is the automotive stepping,
 made from rev A's routed database by the ECO in `eco/`, with the
 specification's tighter hold uncertainty and transition limit. Every figure
 in this table comes from run `signoff-8` (commit 8308218), for each revision
-on its own database.
+on its own database, except the full DRC decks, which ran on the GDS files of
+`signoff-7`.
 
 | Target | Required | Rev A | Rev B |
 | --- | --- | --- | --- |
@@ -69,7 +71,7 @@ on its own database.
 | Static IR drop | 3% per rail | 0.15% (1.76 mV) at 141.8 mW | 0.15% (1.77 mV) at 141.8 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below) | same RTL |
-| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on this GDS (`decks-2`) | clean in sign-off; main deck and extra decks 1, 2, 3 and 5 clean, extra deck 4 still running when this was written, extra deck 0 not run (`decks-3`) |
+| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on this GDS (`decks-2`) | clean in sign-off; main deck and extra decks 1 to 5 clean, extra deck 0 not run (`decks-3`) |
 | Cells | about 32,000 | 65,086 logic cells and 13,358 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -173,7 +175,7 @@ to `ife` and `ife_revb`, one after the other, with the output folders
 `build/signoff/ife_release` and `build/signoff/ife_revb_release`; `signoff`
 refuses `--release` together with `--record`, so the two cannot be one run.
 In `signoff-8`, `make signoff` took 158 minutes on eight threads
-outside CI. Run `make handoff` and `make
+and `make release` 53 minutes, outside CI. Run `make handoff` and `make
 decks` afterwards for the deliverables.
 
 ### Tools
