@@ -182,6 +182,37 @@ low the tree builder does not see it. ``check-modes`` leaves the spare flops'
 clock pins out of its unclocked list, and the scan check counts them apart
 from any other flop without scan.
 
+A metal-only patch puts spares to use. A spare is in use once one of its pins
+is on a net that no tie cell of its own cluster drives, or once its output
+drives a load. ``make spare-cells`` then counts the spares used and left for
+each master, lists the spares used in each cluster, and requires every input
+of a spare in use to be driven instead of tied. The gates stay dont_touch.
+Check a patched database against its base with ``make patch-guard
+PATCH_BASE=... PATCH_DB=... PATCH_RECORD=...``, where the record is the
+``patch.json`` that the patch writes beside the database. The guard fails
+when an instance is added, removed, moved, resized or changes its placement
+status (fill, taps and macros included), when a port or a pin of a cell that
+is not a spare changes its net without being listed as rewired, when a spare
+in use is missing from the record, and when any other spare has lost one of
+its base connections. An added register is a plain flop with a spare MUX2 on
+its D pin, scan data on A1 and the select on the ``scan_en`` tree, and the
+scan check traces it as one more flop of its chain. The chains' scan flops must
+still be balanced within one flop. A ``cfg_clk`` cell belongs in front of the
+lockup latch. Placed after it, the cell leaves the crossing to ``core_clk``
+without a latch, and the check fails.
+
+Three targets show these checks failing on bad inputs made from a copy of
+rev A's routed database (``FAULT_BASE``, by default ``build/flow/final.odb``).
+``make spare-patch-test`` builds an artificial patch (one scan cell spliced
+into a ``core_clk`` chain, one register's D pin cut onto a spare gate and
+buffer), passes it through the spare check, the guard and the scan shift, and
+requires the scan shift to fail when the mux's select is left on its tie.
+``make patch-guard-fault`` rewires an idle spare outside the record and moves
+one cell, and requires the guard and the spare check to fail.
+``make eco-spare-guard-fault`` resizes, moves and removes a spare between the
+rev B ECO's hold and release of the spares (``eco/spare_hold.tcl``), and
+requires the release to stop with its error.
+
 Clock trees
 -----------
 

@@ -8,7 +8,7 @@ ECO_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 ECO_SETTINGS := flow/settings.tcl flow/load.tcl
 ECO_SDC := eco/ife_revb_flow.sdc eco/ife_revb_func.sdc constraints/ife_func.sdc
 ECO_MODE_SDC := eco/ife_revb_func.sdc eco/ife_revb_shift.sdc constraints/ife_func.sdc constraints/ife_shift.sdc
-ECO_PASS_INPUTS := eco/ife_revb.tcl $(ECO_SDC) $(ECO_SETTINGS)
+ECO_PASS_INPUTS := eco/ife_revb.tcl eco/spare_hold.tcl $(ECO_SDC) $(ECO_SETTINGS)
 
 # Repeats and their stop test
 # The tolerance covers the largest difference between this ECO's report and sign-off on the same parasitics

@@ -76,15 +76,8 @@ puts "eco: $start.odb has [dict size $masters] instances besides fill"
 # Hold the spare cells
 # Spare cells (spare_*) are dont_touch, and no pass may remove, resize or move one. They stay locked for the whole
 # pass, past the legalizer and the antenna repair, and the repairs below skip them.
-set spares [dict create]
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    dict set spares [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-      [$inst getPlacementStatus]]
-    $inst setPlacementStatus LOCKED
-  }
-}
-puts "eco: [dict size $spares] spare cells held"
+source eco/spare_hold.tcl
+set spares [hold_spares $block]
 
 # Take out the fill
 # The filled rows leave no room to legalize new or larger cells.
@@ -276,23 +269,7 @@ check_antennas -report_file $reports/eco_${result}_antennas.rpt
 check_placement -verbose
 
 # Check and release the spare cells
-set spares_changed 0
-dict for {name before} $spares {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    puts "eco: spare cell $name was removed"
-    incr spares_changed
-    continue
-  }
-  if {[lrange $before 0 2] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    puts "eco: spare cell $name was resized or moved"
-    incr spares_changed
-  }
-  $inst setPlacementStatus [lindex $before 3]
-}
-if {$spares_changed} {
-  error "$spares_changed spare cells changed"
-}
+release_spares $block $spares
 
 write_db $build/$result.odb
 puts "eco: wrote $build/$result.odb"

@@ -12,8 +12,15 @@ HOLD_DB ?= build/ife_revb/final.odb
 HOLD_BEFORE ?=
 SPARE_DB ?= build/flow/final.odb
 SPARE_REPORT ?= build/checks/spare_cells/spare_cells.rpt
+SPARE_SOURCE ?=
+PATCH_BASE ?= build/flow/final.odb
+PATCH_DB ?= build/a1/final.odb
+PATCH_RECORD ?= $(dir $(PATCH_DB))patch.json
+PATCH_REPORT ?= build/checks/patch_guard/patch_guard.rpt
+FAULT_BASE ?= build/flow/final.odb
 
-.PHONY: checks xcheck scan-shift utilization clock-report hold-share spare-cells
+.PHONY: checks xcheck scan-shift utilization clock-report hold-share spare-cells patch-guard
+.PHONY: patch-guard-fault eco-spare-guard-fault spare-patch-test
 
 checks: xcheck scan-shift utilization clock-report hold-share spare-cells
 
@@ -37,9 +44,24 @@ clock-report:
 hold-share:
 	scripts/hold_share $(HOLD_DB) $(HOLD_BEFORE)
 
-# Spare clusters, their ties and their reach
+# Spare clusters, their ties, their use and their reach
 spare-cells:
-	scripts/spare_cells $(SPARE_DB) $(SPARE_REPORT)
+	SPARE_SOURCE="$(SPARE_SOURCE)" scripts/spare_cells $(SPARE_DB) $(SPARE_REPORT)
+
+# Metal-only patch against its base database
+patch-guard:
+	scripts/patch_guard $(PATCH_BASE) $(PATCH_DB) $(PATCH_RECORD) $(PATCH_REPORT)
+
+# Checks on bad inputs, from a copy of rev A's routed database
+# Each target passes only when the check under test fails on its bad input.
+patch-guard-fault:
+	tests/patch_guard/run $(FAULT_BASE)
+
+eco-spare-guard-fault:
+	tests/eco_spare_guard/run $(FAULT_BASE)
+
+spare-patch-test:
+	tests/spare_patch/run $(FAULT_BASE)
 
 # Layout picture for the README
 .PHONY: picture

@@ -1,5 +1,6 @@
 # Hold buffer share
 
+source scripts/spare_use.tcl
 set database $::env(CHECK_DB)
 puts "hold_share: reading $database"
 read_db $database
@@ -19,10 +20,13 @@ if {$::env(CHECK_BEFORE) ne ""} {
 # Sort the standard cells
 # Without an earlier database, a hold cell is one that carries the prefix of repair_timing -hold. With one, it is
 # any buffer or delay cell that the earlier database does not hold.
-# Spare cells are left out of the cell area, which keeps the share on the working logic.
+# Idle spare cells are left out of the cell area, which keeps the share on the working logic. A metal-only patch
+# mends hold with spare buffers, and the record's roles are not read here, so every spare buffer in use counts as
+# a hold cell.
 set prefix $::env(CHECK_PREFIX)
 set cell_area 0.0
 set spare_area 0.0
+set spares_used 0
 set hold_area 0.0
 set hold_cells 0
 set hold_masters {}
@@ -31,16 +35,20 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   set name [$inst getName]
+  set buffer [regexp {^sg13g2_(buf|dlygate)} [$master getName]]
   if {[string match spare_* $name]} {
-    set spare_area [expr {$spare_area + $area}]
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
-  if {[dict size $earlier]} {
-    set added [expr {![dict exists $earlier $name] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]}]
+    if {![spare_in_use $inst]} {
+      set spare_area [expr {$spare_area + $area}]
+      continue
+    }
+    incr spares_used
+    set added $buffer
+  } elseif {[dict size $earlier]} {
+    set added [expr {![dict exists $earlier $name] && $buffer}]
   } else {
     set added [string match $prefix $name]
   }
+  set cell_area [expr {$cell_area + $area}]
   if {$added} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_cells
@@ -57,7 +65,7 @@ if {$cell_area <= 0} {
 dict for {master count} $hold_masters {
   puts "hold_share: $count $master"
 }
-puts [format "hold_share: %.0f um2 of spare cells left out" $spare_area]
+puts [format "hold_share: %.0f um2 of idle spare cells left out, %d spare cells in use counted" $spare_area $spares_used]
 set share [expr {100.0 * $hold_area / $cell_area}]
 set limit $::env(CHECK_LIMIT)
 puts [format "hold_share: %d hold cells, %.0f of %.0f um2 of standard cells, %.2f%% (limit under %.1f%%)" \

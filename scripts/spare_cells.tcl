@@ -1,9 +1,9 @@
 # Spare cell report
 
 source flow/settings.tcl
-set database $::env(CHECK_DB)
-puts "spare_cells: reading $database"
-read_db $database
+source scripts/spare_use.tcl
+puts "spare_cells: reading $::env(CHECK_NAME)"
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set failures 0
 
@@ -61,14 +61,16 @@ puts "spare_cells: inputs of [join $spare_tied_high { and }] are tied high, all 
 check [expr {[dict size $clusters] > 0}] "the database holds spare clusters"
 
 # Check each cluster
-# Every spare input must hang on a tie cell of its own cluster at the planned level, and no spare output may drive
-# anything yet.
+# Every input of an idle spare must hang on a tie cell of its own cluster at the planned level, and no idle spare
+# output may drive anything. A spare in use has left its ties, and each of its inputs must have a driver.
 set wanted [lsort $spare_masters]
 set sites [dict create]
 set rows {}
+set in_use [dict create]
 dict for {cluster insts} $clusters {
   set spares {}
   set ties 0
+  set used 0
   set x 0.0
   set y 0.0
   set problems {}
@@ -85,6 +87,11 @@ dict for {cluster insts} $clusters {
     if {$master ne "sg13g2_dfrbp_1" && ![$inst isDoNotTouch]} {
       lappend problems "[$inst getName] not dont_touch"
     }
+    set idle [expr {![spare_in_use $inst]}]
+    if {!$idle} {
+      dict lappend in_use $cluster $inst
+      incr used
+    }
     set level [expr {$master in $spare_tied_high ? "sg13g2_tiehi" : "sg13g2_tielo"}]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
@@ -94,6 +101,12 @@ dict for {cluster insts} $clusters {
         continue
       }
       set net [$iterm getNet]
+      if {!$idle} {
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ([$net getFirstOutput] eq "NULL" && ![$net getBTermCount]))} {
+          lappend problems "[$inst getName]/[[$iterm getMTerm] getName] in use but not driven"
+        }
+        continue
+      }
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL"} {
           lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
@@ -118,9 +131,45 @@ dict for {cluster insts} $clusters {
   set y [expr {$y / $count}]
   dict set sites $cluster [list $x $y]
   set complete [expr {[lsort $spares] eq $wanted && $ties >= 2}]
-  check [expr {$complete && ![llength $problems]}] [format "%s at (%.1f, %.1f): %d spares, %d ties %s" \
-    $cluster $x $y [llength $spares] $ties [join $problems ", "]]
+  set usage [expr {$used ? ", $used in use" : ""}]
+  check [expr {$complete && ![llength $problems]}] [format "%s at (%.1f, %.1f): %d spares, %d ties%s %s" \
+    $cluster $x $y [llength $spares] $ties $usage [join $problems ", "]]
 }
+
+# Count the spares used and left
+set totals [dict create]
+set used_counts [dict create]
+foreach master $spare_masters {
+  dict set totals $master 0
+  dict set used_counts $master 0
+}
+dict for {cluster insts} $clusters {
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {$master in {sg13g2_tiehi sg13g2_tielo}} continue
+    dict incr totals $master
+    dict incr used_counts $master 0
+  }
+}
+dict for {cluster insts} $in_use {
+  foreach inst $insts {
+    dict incr used_counts [[$inst getMaster] getName]
+  }
+}
+puts [format "spare_cells: %-16s %6s %6s %6s" master total used left]
+foreach master [dict keys $totals] {
+  set total [dict get $totals $master]
+  set used [dict get $used_counts $master]
+  puts [format "spare_cells: %-16s %6d %6d %6d" $master $total $used [expr {$total - $used}]]
+}
+set total [tcl::mathop::+ 0 {*}[dict values $totals]]
+set used [tcl::mathop::+ 0 {*}[dict values $used_counts]]
+puts [format "spare_cells: %-16s %6d %6d %6d" all $total $used [expr {$total - $used}]]
+foreach cluster [lsort [dict keys $in_use]] {
+  set names [lsort [lmap inst [dict get $in_use $cluster] {string range [$inst getName] [string length ${cluster}_] end}]]
+  puts "spare_cells: $cluster uses [join $names {, }]"
+}
+puts "spare_cells: $used of $total spares in use, in [dict size $in_use] of [dict size $clusters] clusters"
 
 # Measure the reach
 # The distance from each cell to the centre of the nearest cluster
