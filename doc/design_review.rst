@@ -459,3 +459,77 @@ argument is proved, so you should read the proof as covering one frame of any
 legal size after each core reset. ``make formal-reach``, which runs outside CI,
 shows that reader 2's requests are reached and that the assertion fails once
 reader 3 may skip a row that reader 2 reads.
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan of the metal-only change (steppings rev A1 and rev B1) was read
+against the requirements and the implementation of release 1.1, working the
+added registers, their resets, their scan and the routing of the patch through
+by hand. Each finding changed the plan before the patch flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Every added spare flop had its reset pin on its domain's synchronised
+       reset, but the stretch's and the register file's flops reset
+       synchronously, so their synthesized registers have a tied reset pin.
+       ``equiv`` and ``rtl`` would fail on four of the five, and an engine
+       reset would clear a crossing pulse inside a ``cfg_clk`` window.
+     - high
+     - Each added flop keeps its register's reset as the patched netlist
+       has it. The four synchronously reset flops have their reset pin on a
+       tie-high of their cluster and the reset in their data cone, and only
+       the input stage's flop takes a copy of the engine reset tree.
+     - ``equiv`` and ``rtl`` of ``ife_a1`` and ``ife_b1``; the register
+       table of ``runs/26_metal_fix.rst``
+   * - Q2
+     - An incremental route of the patch nets moves neighbouring wires and
+       clock trunks whatever their wire type, so every mask and rev B1's
+       clock arrivals would change.
+     - high
+     - ``eco/route_patch.tcl`` routes the patch nets alone, in a session
+       from the DEF in which every other net is held as special wiring, and
+       ``eco/splice_def.py`` puts their wiring into the patched DEF.
+       ``eco/compare_def.py`` shows that no other net changed. A spare whose
+       output pin a clock wire crosses is not used, since clock wires are
+       never released to the router.
+     - ``compare.rpt`` of both steppings; ``make route-patch-bad``, which
+       sees the comparison fail on a moved wire and a moved cell
+   * - Q3
+     - The flow mends antennas with diodes, which are new cells, and the
+       patch nets are long.
+     - medium
+     - No diode: antennas are mended by jumpers in the patch route
+       (``repair_antennas -jumper_only``), and long nets and long branches
+       of base nets start at spare buffers. Antennas are checked on every
+       patch net before the GDS is written.
+     - ``route_patch.rpt`` of both steppings; ``antenna`` of ``ife_a1`` and
+       ``ife_b1``
+   * - Q4
+     - With the levels' shared design description, the bench, gate
+       simulation, coverage and mutants would judge the stepping against the
+       unpatched RTL and never run the line-error test.
+     - high
+     - ``designs/ife_a1.json`` and ``designs/ife_b1.json`` name the patched
+       copy of the RTL, bench and model, which ``make stepping-src`` builds
+       under ``build/stepping`` from the patches in ``eco/line_error``.
+     - ``make stepping-function`` (12 bench runs, coverage and mutants);
+       ``bench`` and ``gatesim`` of both steppings
+   * - Q5
+     - Five flops without scan would leave the line-error cone and the bit-2
+       terms of ``irq`` and the read data untested in capture.
+     - medium
+     - Each added flop takes a spare MUX2 on ``scan_en`` and is spliced into
+       a chain of its own clock, beside a flop on the same ungated clock leaf,
+       the ``cfg_clk`` ones between two ``cfg_clk`` flops of the one chain
+       that changes clock at the lockup latch.
+     - ``make scan-shift`` on both steppings, with the chain lengths in the
+       integration notes

@@ -314,9 +314,49 @@ including file cannot turn back on. The target writes each GDS's SHA-256 and
 the wall time beside the report in ``build/signoff/``.
 
 ``make release``, after ``make signoff`` in the same checkout, applies the
-release bars to both levels, one after the other, each with its own output
-folder (``build/signoff/ife_release`` and ``build/signoff/ife_revb_release``).
-Two sign-off runs side by side at their DRC and LVS steps can exceed 47 GB.
+release bars to the four levels, one after the other, each with its own output
+folder (``build/signoff/ife_release`` and so on). Two sign-off runs side by
+side at their DRC and LVS steps can exceed 47 GB, so ``make signoff`` runs the
+levels ``ife``, ``ife_revb``, ``ife_a1`` and ``ife_b1`` one after the other and
+writes the run's time and peak memory to ``build/signoff/run.txt``.
+
+Metal-only change
+-----------------
+
+The steppings rev A1 and rev B1 are built by ``eco/patch.mk`` from the routed
+databases of rev A and rev B, in these steps:
+
+=====================  ==========================================================
+Target or file         Step
+=====================  ==========================================================
+``stepping-start``     compare the rebuilt databases with release 1.1's digests
+``stepping-src``       copy the RTL, bench and model and apply ``eco/line_error``
+``stepping-synth``     synthesize the copy with the release's settings
+``cones/cones.json``   compare registers, cut cones at proved base nets, map the
+                       rest onto the spare masters and prove the mapped patch
+``patch/patched.def``  take spares, connect them, splice the added flops into
+                       scan chains and buffer long nets and branches
+``route-patch``        route the patch nets alone, splice them into the DEF and
+                       compare it with the base DEF
+``final.odb``          read the spliced DEF back with dont_touch and the core
+                       area of the base
+``reports/masks.rpt``  compare the GDS with the base layer by layer
+``reports/*.rpt``      timing of the base and the stepping on their own
+                       extraction
+=====================  ==========================================================
+
+``make stepping-a1`` and ``make stepping-b1`` run them, and ``make signoff-a1``
+and ``make signoff-b1`` add the sign-off and the project's checks, the patch
+guard included. Rev B1 reads rev A1's record and takes the same spares.
+
+The patch route reads the DEF, not the database, because the router crashes on
+a database whose nets were made special. Every net that the patch does not
+change is held as special wiring, and the spares' output pins need care: an
+unused spare's output had no access point to keep free, so the base routing
+may run Metal2 across it. Nets whose Metal2 crosses a used spare's output are
+released and routed again with the patch, clock nets never, so a spare gate
+whose output a clock wire crosses is not used. Antennas are mended by jumpers,
+since a diode would be a new cell.
 
 Constraints
 -----------

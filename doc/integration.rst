@@ -369,18 +369,21 @@ anything. The spare flops are plain flops, not scan flops, so they are on no
 scan chain and need no test coverage, and their clock pins are tied low, so
 they are on no clock tree.
 
-To make a fix, take the cluster nearest the logic from the report and keep
-every cell where it stands. Move only the pins that the fix needs: disconnect
-them from their tie net and connect them to the functional nets, and leave
-every unused input on its tie. Then route only the changed nets on the routed
-database: ``global_route -start_incremental``, ``odb::dbWire_destroy`` on each
-changed net, ``global_route -end_incremental`` and ``detailed_route``, with the
-fill kept in place. Sign the result off against the resynthesized RTL with a
-``[frozen]`` section that keeps ``placement`` and ``base_layers``, which holds
-every cell, well and diffusion shape to the original layout. A spare flop must
-be clocked from a leaf net of the right clock near its cluster. It then joins
-the tree as one more sink on that net, so check its hold, the net's fanout
-(at most 8) and the clock slew before the fix is accepted.
+Release 1.2 made one such fix, rev A1 and rev B1 below, and its flow serves
+the next one. Patch the RTL, bench and model in ``eco/`` and run
+``make steppings``. The flow finds the changed and added registers by comparing
+the netlists, cuts their cones at nets of the routed design that it proves
+equal, maps the rest onto the spare masters, takes spares near the logic and
+splices each added flop into a scan chain with a spare MUX2. It then routes the
+changed nets alone, with every other net held in place, splices their wiring
+into the DEF and checks by a DEF comparison that nothing else moved.
+
+Each spare flop takes a leaf net of its own clock and so joins the tree as one
+more sink. Check its hold, the leaf's fanout (at most 8) and the clock slew
+before you accept a fix. The register file's corner at the mouth of the south
+channel has only two clusters within 60 um, which was too few for rev B's
+0.75 ns transition limit once the fix reached the register file's read mux
+(``runs/26_metal_fix.rst``).
 
 Rev A and rev B
 ---------------
@@ -411,3 +414,44 @@ Sign-off                           ``signoff-8``, PASS                 ``signoff
 The abstracts of the two revisions have the same outline and pins. Their GDS,
 netlists, parasitics and timing models differ, so use each revision's own set
 of views, and time rev B with its own models and constraints.
+
+Rev A1 and rev B1
+-----------------
+
+Rev A1 and rev B1 are the metal-only steppings of rev A and rev B, with the
+``LINE_ERROR`` status bit that Steppings describes. Their base layers,
+outline, pins and pin order are those of their revision, so they drop into
+the same slot with the same top-level wiring, and the SoC keeps its base
+masks. Only the metal and via masks below change.
+
+=================================  ==================================  ==================================
+Item                               Rev A1                              Rev B1
+=================================  ==================================  ==================================
+Made from                          rev A's routed database             rev B's routed database
+Sign-off configuration             ``signoff/ife_a1.toml``             ``signoff/ife_b1.toml``
+Design description                 ``designs/ife_a1.json``             ``designs/ife_b1.json``
+Constraints                        those of rev A                      those of rev B
+Masks changed                      Metal1, Via1, Metal2, Via2,         the same nine
+                                   Metal3, Via3, Metal4, Via4, Metal5
+Masks unchanged                    every base layer, TopVia1,          the same
+                                   TopMetal1, TopVia2, TopMetal2
+Spares used                        52 of 2,002, in 12 clusters         the same 52 spares
+Scan chain 3                       1,675 flops (1,670 in rev A)        1,675 flops
+Other scan chains                  as in rev A                         as in rev B
+Sign-off                           ``signoff-a1-1``                    ``signoff-b1-1``, open on one
+                                                                       transition (see below)
+=================================  ==================================  ==================================
+
+The five added registers all join scan chain 3, so a tester program for the
+steppings shifts 1,675 bits through that chain and the other chains are
+unchanged. The two ``cfg_clk`` registers sit among the ``cfg_clk`` flops at
+the start of chain 3, ahead of its lockup latch.
+
+The register change is visible to software only through bit 2 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``. Timing at the ports, the clocks and the
+resets are those of the base revision, and the patch logic has at least
+4.3 ns of setup slack and 0.21 ns of hold slack at the fast corner
+(``runs/26_metal_fix.rst``). Rev B1 misses its 0.75 ns transition limit by
+16 ps on one internal net of the register file (0.766 ns), which is listed as
+open. Use each stepping's own GDS, netlist and parasitics. The hand-off views
+of the steppings have not been built yet.

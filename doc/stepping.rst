@@ -148,22 +148,18 @@ Flop                                      Module             Clock       Reset
 ``irq_status[2]``, ``irq_enable[2]``      ``ife_regs``       cfg_clk     register reset, synchronous
 ========================================  =================  ==========  ============================
 
-The chain lengths of the steppings are not final. Until they are, the table
-below gives release 1.1's lengths, and the integration notes (Integration
-notes, section Scan) will give the steppings' own.
+The five flops all join chain 3, the one chain that changes clock, so only
+its length changes. The two ``cfg_clk`` flops stand among the ``cfg_clk``
+flops at its start, ahead of the lockup latch.
 
-=========  ==================  ===============================  ===============================
-Chain      Rev A and rev B     Rev A1                           Rev B1
-=========  ==================  ===============================  ===============================
-0          1,670               see the integration notes        see the integration notes
-1          1,670               see the integration notes        see the integration notes
-2          1,670               see the integration notes        see the integration notes
-3          1,670               see the integration notes        see the integration notes
-4          1,670               see the integration notes        see the integration notes
-5          1,670               see the integration notes        see the integration notes
-6          1,669               see the integration notes        see the integration notes
-7          1,669               see the integration notes        see the integration notes
-=========  ==================  ===============================  ===============================
+=========  ==================  ==================  ==================
+Chain      Rev A and rev B     Rev A1              Rev B1
+=========  ==================  ==================  ==================
+0 to 2     1,670               1,670               1,670
+3          1,670               1,675               1,675
+4, 5       1,670               1,670               1,670
+6, 7       1,669               1,669               1,669
+=========  ==================  ==================  ==================
 
 Chain ``n`` still runs from ``scan_in[n]`` to ``scan_out[n]``, and the shift
 mode and its constraints are unchanged. The scan shift simulation must pass on

@@ -66,6 +66,7 @@ build/$(1)/final.odb: build/$(1)/patch/patched.def eco/stepping/load_def.tcl eco
 	$(MAKE) route-patch PATCH_DIR=build/$(1)/patch PATCH_BASE_DEF=$(2)/final.def
 	cp build/$(1)/patch/spliced.def build/$(1)/final.def
 	$(STEPPING_ENV) STEPPING_DEF=build/$(1)/final.def STEPPING_DONT_TOUCH=build/$(1)/patch/dont_touch.txt \
+		STEPPING_CORE=build/$(1)/patch/core_area.txt \
 		STEPPING_ODB=$$@ STEPPING_NETLIST=build/$(1)/final.v $(STEPPING_OPENROAD) eco/stepping/load_def.tcl
 
 build/$(1)/final.gds: build/$(1)/final.odb flow/stream_gds.py
@@ -141,3 +142,9 @@ stepping-ci: stepping-model $(STEPPING_SYNTH_BUILD)/synth.tsv flow-synth
 	$(SIGNOFF) run signoff/ife_revb.toml --early $(FLOW_BUILD)/synth.v
 	$(SIGNOFF) run signoff/ife_a1.toml --early $(STEPPING_SYNTH)
 	$(SIGNOFF) run signoff/ife_b1.toml --early $(STEPPING_SYNTH)
+
+# Layout pictures of rev A1 with the patch marked, for the run record
+.PHONY: stepping-picture
+stepping-picture: build/a1/final.odb
+	openroad -no_splash -no_init -python -exit eco/stepping/patch_picture.py build/a1/final.odb \
+		build/a1/patch/patch.json runs/layout_a1.png runs/layout_a1_patch.png

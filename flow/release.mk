@@ -1,20 +1,22 @@
 # Release bars and full DRC decks
 
 RELEASE_OUT ?= build/signoff
-DECKS_REVISIONS := ife ife_revb
+DECKS_REVISIONS := ife ife_revb ife_a1 ife_b1
+RELEASE_LEVELS := ife ife_revb ife_a1 ife_b1
 
 .PHONY: release decks $(DECKS_REVISIONS:%=decks-%)
 
-# Apply the release bars to both levels
-# Run after make signoff in the same checkout, which builds and records both revisions. The two runs go one after
+# Apply the release bars to every level
+# Run after make signoff in the same checkout, which builds and records the four levels. The runs go one after
 # the other, since two sign-off runs side by side at their DRC and LVS steps can exceed the machine's memory.
 release:
 	failed=""; \
-	signoff run signoff/ife.toml --release -j $(FLOW_THREADS) --out $(RELEASE_OUT)/ife_release || failed="$$failed ife"; \
-	signoff run signoff/ife_revb.toml --release -j $(FLOW_THREADS) --out $(RELEASE_OUT)/ife_revb_release \
-		|| failed="$$failed ife_revb"; \
+	for level in $(RELEASE_LEVELS); do \
+	  signoff run signoff/$$level.toml --release -j $(FLOW_THREADS) --out $(RELEASE_OUT)/$${level}_release \
+	    || failed="$$failed $$level"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; \
-	echo "release: both levels passed the release bars"
+	echo "release: every level passed the release bars"
 
 # Run the main and extra DRC decks on one revision's GDS
 # The extra decks run on one core each and take over an hour on this core, so the run gets a patience of 12. A run

@@ -47,3 +47,12 @@ signoff-8,8308218,sign-off (release 1.1),1.942,0.000,0.030,0,0,1685440,clean che
 signoff-8-revb,8308218,rev B ECO and sign-off (release 1.1),1.942,0.000,0.022,0,0,1687514,same make signoff; ECO repair pass and one repeat (stop test met); ife_revb SIGNOFF PASS (30 passed) and every project check passed; 95 added (0.10%) 60 moved (0.06%) 149 resized; hold share 0.08%; eco-correlation 0.6 ps; worst slew 0.675 ns
 release-8,8308218,release bars (release 1.1),,,,,,,make release in signoff-8's checkout after make signoff: 53 min exit 0; ife SIGNOFF PASS (30 passed) and ife_revb SIGNOFF PASS (31 passed) at the release bars
 decks-3,d68085b,full DRC decks on signoff-7's rev B GDS,,,,,0,,make decks-ife_revb; GDS SHA-256 afdc80ba...0087 (the hand-off's); main deck and extra decks 1 to 5 0 markers (extra 4 127 min); extra 0 stopped after 10 min for memory, so drc FAIL (could not run); 138 min; a first attempt at 14:19 was ended by the kernel's memory limit
+rebuild-9,aef6c0e,rev A and rev B rebuilt for release 1.2,1.942,0.000,0.022,0,0,1685440,make flow-gds eco in this checkout: 75 min on eight threads; DEF and final netlists equal to signoff-8's and GDS equal but for header dates (make stepping-start)
+patch-1,uncommitted,patch route (rev A),,,,,8,,first route of 115 patch nets with every other net held: 8 Metal2 shorts at used spares' outputs under held wires of other nets; stopped after 30 iterations
+patch-2,uncommitted,patch route and timing (rev A),1.941,0.000,-0.089,0,0,1685440,spares with every access point covered left out and 3 nets released: 0 markers; hold -0.089 ns on the scan path to a neighbour on another clock leaf; a base net at 9 loads; 1 antenna violation; worst patch transition 1.142 ns
+patch-3,uncommitted,patch route and timing (rev A),1.941,0.000,0.030,0,0,1685440,chain neighbour on the flop's own leaf; full cut nets passed over; own-cluster output buffers; jumpers: rev A limits met; worst patch transition 1.003 ns
+patch-4,uncommitted,patch route and timing (both),1.941,0.000,0.022,0,0,1685440,branch buffers beside base nets: rev A1 met; rev B1 0.973 ns worst transition with 25 pins on 6 nets over 0.75 ns
+patch-5,uncommitted,patch route and timing (both),1.941,0.000,0.022,0,0,1685440,branch length weighted 2 and 3: weight 2 failed rev A1 (1.403 ns); weight 3 rev B1 0.887 ns and 1 antenna violation
+patch-6,uncommitted,patch route and timing (both),1.941,0.000,0.022,0,0,1685440,spare gates as buffer stages and clock-crossed spare gates left out and output buffers up to 250 um: rev B1 1.053 ns with 11 pins over
+patch-7,aef6c0e,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,drive reach by master and branch buffers to 140 um: rev A1 met; rev B1 0.766 ns on 3 pins of one net; kept
+patch-8,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with weight 4: rev B1 0.826 ns with 5 pins over; not kept

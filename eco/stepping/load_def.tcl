@@ -24,6 +24,29 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "stepping: $count objects dont_touch again"
 
+# Restore the core area and the locked instances of the base
+# A DEF has no core area, so the block would take the rows' box, which leaves out the macro rows.
+set stream [open $::env(STEPPING_CORE)]
+lassign [gets $stream] x1 y1 x2 y2
+set core [odb::Rect]
+$core init $x1 $y1 $x2 $y2
+$block setCoreArea $core
+puts "stepping: core area ($x1 $y1) ($x2 $y2) from the base"
+
+# Lock the macros again, since a DEF gives their placement as fixed, which reads back as firm
+set locked 0
+while {[gets $stream line] >= 0} {
+  lassign $line kind name
+  set inst [$block findInst $name]
+  if {$kind ne "locked" || $inst eq "NULL"} {
+    error "stepping: cannot read '$line' in $::env(STEPPING_CORE)"
+  }
+  $inst setPlacementStatus LOCKED
+  incr locked
+}
+close $stream
+puts "stepping: $locked instances locked again"
+
 # Write the database and its netlist
 write_db $::env(STEPPING_ODB)
 write_verilog -remove_cells $fill_cells $::env(STEPPING_NETLIST)

@@ -153,7 +153,17 @@ cells_at = {}
 for name, spots in access_points.items():
     for x, y in spots:
         cells_at.setdefault((x // grid, y // grid), []).append((x, y, name))
+outputs_at = {}
+for entry in clusters.values():
+    for inst in entry["cells"]:
+        for iterm in inst.getITerms():
+            if iterm.getIoType() == "OUTPUT":
+                box = iterm.getBBox()
+                for gx in range(box.xMin() // grid, box.xMax() // grid + 1):
+                    for gy in range(box.yMin() // grid, box.yMax() // grid + 1):
+                        outputs_at.setdefault((gx, gy), []).append((box, inst.getName()))
 blocked = {}
+crossing = {}
 for net in block.getNets():
     wire = net.getWire()
     if wire is None:
@@ -168,14 +178,24 @@ for net in block.getNets():
                     if box.xMin() - clearance < x < box.xMax() + clearance and \
                             box.yMin() - clearance < y < box.yMax() + clearance:
                         blocked.setdefault((x, y, name), set()).add(net.getName())
+                for pin, name in outputs_at.get((gx, gy), []):
+                    if pin.xMin() - clearance < box.xMax() and box.xMin() < pin.xMax() + clearance and \
+                            pin.yMin() - clearance < box.yMax() and box.yMin() < pin.yMax() + clearance:
+                        crossing.setdefault(name, set()).add(net.getName())
 covered = {name for name, spots in access_points.items() if all((x, y, name) in blocked for x, y in spots)}
 covered |= {inst.getName() for entry in clusters.values() for inst in entry["cells"]
             if inst.getName() not in access_points and any(i.getIoType() == "OUTPUT" for i in inst.getITerms())}
+# Clock wires are never released, so a spare gate whose output a clock net crosses is left out in any case. A
+# spare flop's output pin is long enough to leave the router a clear access point, so the flops stay in use.
+clocked = {name for name, names in crossing.items()
+           if any(block.findNet(other).getSigType() == "CLOCK" for other in names) and "_dfrbp_" not in name}
+log("%d spare gates with a clock wire across their output, left out" % len(clocked))
 if os.environ.get("PATCH_USE_COVERED", "0") == "1":
     log("%d spares whose output has no access point clear of other nets' Metal2, used with those nets released"
         % len(covered))
-    covered = set()
+    covered = set(clocked)
 else:
+    covered |= clocked
     log("%d spares whose output has no access point clear of other nets' Metal2, left out" % len(covered))
 
 
@@ -323,11 +343,41 @@ def reused(role):
 
 # Place the added registers on spare flops, each with its scan mux
 flops = {}
+# A register whose reset comes from the reset tree goes where a copy of that tree with a free load is also near,
+# since a long branch from a leaf buffer of that tree is too slow for rev B's transition limit.
+def reset_points(register):
+    reset = cones["added"][register]["pins"].get("RESET_B")
+    cut = cones["direct"].get(reset) or cones["cuts"].get(reset) or {}
+    points = []
+    for name in cut.get("base_nets", []):
+        net = find_net(name)
+        if len(loads(net)) < fanout_limit:
+            points += [centre(iterm.getInst()) for iterm in net.getITerms()]
+    return points
+
+
+def flop_site(register, position):
+    points = reset_points(register)
+    best = None
+    for cluster, entry in clusters.items():
+        for inst in entry["cells"]:
+            if inst.getMaster().getName() != "sg13g2_dfrbp_1" or inst.getName() in used or inst.getName() in covered:
+                continue
+            score = distance(entry["position"], position)
+            if points:
+                score += 2 * min(distance(entry["position"], point) for point in points)
+            if best is None or score < best[0]:
+                best = (score, inst)
+    if best is None:
+        sys.exit("patch: no free spare flop for %s" % register)
+    return best[1]
+
+
 for register in sorted(cones["added"]):
     position = centre(find_inst(homes[register]))
     flop = reused("register " + register)
     if flop is None:
-        flop, cluster = take_spare("sg13g2_dfrbp_1", position)
+        flop = flop_site(register, position)
     use(flop, "register " + register)
     mux = reused("scan mux " + register)
     if mux is None:
@@ -448,9 +498,40 @@ gate_nets = {index: sorted({c["net"] for c in gate["pins"].values() if "net" in 
 point_cache = {}
 
 
+# A branch from a base net counts three times its length, since the base net's driver was sized for its old wire
+# and can't pass a long branch within rev B's transition limit, while a spare's own net can be buffered.
+branch_weight = float(os.environ.get("PATCH_BRANCH_WEIGHT", "3.0"))
+cut_pins = {}
+
+
+# Length that a spare of each master drives within rev B's 0.75 ns transition limit at the slow corner, from
+# the patch runs' extracted transitions, with a tenth to spare
+REACH = {"sg13g2_buf_4": 900.0, "sg13g2_buf_1": 400.0, "sg13g2_inv_1": 290.0, "sg13g2_nand2_1": 270.0,
+         "sg13g2_nor2_1": 250.0, "sg13g2_a21oi_1": 250.0, "sg13g2_mux2_1": 220.0, "sg13g2_o21ai_1": 140.0,
+         "sg13g2_xor2_1": 140.0, "sg13g2_dfrbp_1": 320.0}
+overreach_weight = 5.0
+
+
+def net_cost(name, spot):
+    cut = cones["cuts"].get(name)
+    if cut is None or "base_nets" not in cut:
+        length = half_perimeter(net_points(name, spot))
+        if name in driver_of:
+            length += overreach_weight * max(0.0, length - REACH[gates[driver_of[name]]["master"]])
+        return length
+    if name not in cut_pins:
+        cut_pins[name] = [centre(iterm.getInst()) for n in cut["base_nets"] for iterm in find_net(n).getITerms()]
+    total = 0.0
+    for index, gate in enumerate(gates):
+        if any(connection.get("net") == name for connection in gate["pins"].values()):
+            point = spot.get(index) or centre(gate_insts[index])
+            total += branch_weight * min(distance(point, pin) for pin in cut_pins[name])
+    return total
+
+
 def cost(indexes, spot):
     names = sorted({name for index in indexes for name in gate_nets[index]})
-    return sum(half_perimeter(net_points(name, spot)) for name in names)
+    return sum(net_cost(name, spot) for name in names)
 
 
 # Improve the choice by moves and swaps, while the wire length falls
@@ -508,6 +589,15 @@ for index in order:
     record["gates"].append({"index": index, "instance": gate_insts[index].getName(), "master": gate["master"]})
 
 # A buffer stage: a spare buffer, or a cluster's two spare inverters in series
+# Spare cells that pass a signal with one input, their other inputs staying on their ties
+# A NAND2, NOR2 or OR-AND with the rest of its inputs at their tied levels is an inverter, and a MUX2 or XOR2 with
+# its select or other input tied low is a buffer.
+BUFFERS = {"sg13g2_buf_4": ("A", "X", 0), "sg13g2_buf_1": ("A", "X", 30), "sg13g2_mux2_1": ("A0", "X", 50),
+           "sg13g2_xor2_1": ("A", "X", 60)}
+INVERTERS = {"sg13g2_inv_1": ("A", "Y", 0), "sg13g2_nand2_1": ("A", "Y", 10), "sg13g2_nor2_1": ("A", "Y", 10),
+             "sg13g2_o21ai_1": ("B1", "Y", 15)}
+
+
 def find_stage(spot, reach):
     best = None
     for cluster, entry in clusters.items():
@@ -515,13 +605,16 @@ def find_stage(spot, reach):
         if gap > reach:
             continue
         free = [inst for inst in entry["cells"] if inst.getName() not in used and inst.getName() not in covered]
-        for master, penalty in (("sg13g2_buf_4", 0), ("sg13g2_buf_1", 30)):
-            found = [inst for inst in free if inst.getMaster().getName() == master]
-            if found and (best is None or gap + penalty < best[0]):
-                best = (gap + penalty, [found[0]])
-        inverters = [inst for inst in free if inst.getMaster().getName() == "sg13g2_inv_1"]
-        if len(inverters) >= 2 and (best is None or gap + 40 < best[0]):
-            best = (gap + 40, inverters[:2])
+        for inst in free:
+            master = inst.getMaster().getName()
+            if master in BUFFERS and (best is None or gap + BUFFERS[master][2] < best[0]):
+                best = (gap + BUFFERS[master][2], [inst])
+        inverters = sorted((INVERTERS[inst.getMaster().getName()][2], inst.getName(), inst) for inst in free
+                           if inst.getMaster().getName() in INVERTERS)
+        if len(inverters) >= 2:
+            score = gap + 40 + inverters[0][0] + inverters[1][0]
+            if best is None or score < best[0]:
+                best = (score, [inverters[0][2], inverters[1][2]])
     return best[1] if best else None
 
 
@@ -537,24 +630,27 @@ def reused_stage(role):
 def insert_stage(stage, source, sink, role):
     if len(stage) == 1:
         use(stage[0], role)
-        connect(stage[0].findITerm("A"), source)
-        connect(stage[0].findITerm("X"), sink)
+        pin_in, pin_out, _ = BUFFERS[stage[0].getMaster().getName()]
+        connect(stage[0].findITerm(pin_in), source)
+        connect(stage[0].findITerm(pin_out), sink)
         return
     first, second = stage
     use(first, role + " first")
     use(second, role + " second")
     middle = new_net()
-    connect(first.findITerm("A"), source)
-    connect(first.findITerm("Y"), middle)
-    connect(second.findITerm("A"), middle)
-    connect(second.findITerm("Y"), sink)
+    first_in, first_out, _ = INVERTERS[first.getMaster().getName()]
+    second_in, second_out, _ = INVERTERS[second.getMaster().getName()]
+    connect(first.findITerm(first_in), source)
+    connect(first.findITerm(first_out), middle)
+    connect(second.findITerm(second_in), middle)
+    connect(second.findITerm(second_out), sink)
 
 
 # Join a pin to the nearest copy of a base net
 # A long new branch on a base net slows the edge of its driver, which was sized for the old wire, so a branch
 # longer than the reach starts at a spare buffer beside the net's nearest pin.
 branch_reach = float(os.environ.get("PATCH_BRANCH_REACH", "100"))
-branch_buffer_reach = 120.0
+branch_buffer_reach = float(os.environ.get("PATCH_BRANCH_BUFFER_REACH", "140"))
 
 
 def branch(iterm, candidates):
@@ -728,11 +824,11 @@ def span(net):
 
 # Take the driver's own cluster's buffer, the strong one first, else a free strong one close by
 def own_buffer(driver):
-    return find_stage(centre(driver), buffer_reach_near)
+    return find_stage(centre(driver), min(buffer_reach_near, REACH[driver.getMaster().getName()] / 2))
 
 
 buffer_span = float(os.environ.get("PATCH_BUFFER_SPAN", "150"))
-buffer_reach_near = 60.0
+buffer_reach_near = float(os.environ.get("PATCH_BUFFER_NEAR", "180"))
 buffered = {entry["net"] for entry in reuse_record["buffers"] if "driver" in entry} if reuse_record else None
 for name in sorted(set(record["nets"])):
     net = block.findNet(name)
@@ -742,7 +838,8 @@ for name in sorted(set(record["nets"])):
     if drivers[0].getInst().getMaster().getName().startswith("sg13g2_buf") or \
             (drivers[0].getInst().getName() in used and used[drivers[0].getInst().getName()].startswith(("branch", "buffer"))):
         continue
-    if (buffered is None and span(net) <= buffer_span) or (buffered is not None and name not in buffered):
+    reach = REACH.get(drivers[0].getInst().getMaster().getName(), buffer_span)
+    if (buffered is None and span(net) <= reach) or (buffered is not None and name not in buffered):
         continue
     driver = drivers[0]
     role = "buffer " + name
@@ -764,12 +861,12 @@ for name in sorted(set(record["nets"])):
 
 # Release the wires that cross the used spares' outputs
 # The router takes one access point of a pin and can't move held wiring off it, so every other net whose Metal2
-# crosses an access point of a used spare's output is rerouted with the patch.
+# crosses a used spare's output pin is rerouted with the patch.
 released = set()
 for name in used:
-    for x, y in access_points.get(name, ()):
-        released |= blocked.get((x, y, name), set())
+    released |= crossing.get(name, set())
 released -= touched
+released = {name for name in released if block.findNet(name).getSigType() != "CLOCK"}
 touched |= released
 record["released"] = sorted(released)
 log("%d nets released from the used spares' outputs" % len(released))
@@ -790,6 +887,14 @@ with open(os.path.join(out, "patch.json"), "w") as handle:
     json.dump(record, handle, indent=1, sort_keys=True)
 with open(os.path.join(out, "patch_nets.txt"), "w") as handle:
     handle.write("\n".join(sorted(touched)) + "\n")
+# Keep what a DEF read back loses: the core area, which it would take from the rows, and the locked placement
+# of the macros, which it reads back as firm
+core = block.getCoreArea()
+with open(os.path.join(out, "core_area.txt"), "w") as handle:
+    handle.write("%d %d %d %d\n" % (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() == "LOCKED":
+            handle.write("locked %s\n" % inst.getName())
 with open(os.path.join(out, "dont_touch.txt"), "w") as handle:
     for inst in block.getInsts():
         if inst.isDoNotTouch():

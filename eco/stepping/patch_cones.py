@@ -10,7 +10,7 @@ import re
 import subprocess
 import sys
 
-WORDS = 256
+WORDS = 4096
 MASK = (1 << WORDS) - 1
 SPARE_LOGIC = ["sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
                "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_buf_1"]

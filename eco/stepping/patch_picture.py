@@ -50,12 +50,14 @@ for name in sorted(patch_nets):
     net = block.findNet(name)
     if net is None or net.getWire() is None:
         continue
-    decoder = odb.dbWireShapeItr()
-    decoder.begin(net.getWire())
-    shape = odb.dbShape()
-    while decoder.next(shape):
-        if not shape.isVia():
-            wires.append(box(shape.getBox()))
+    paths = odb.dbWirePathItr()
+    paths.begin(net.getWire())
+    path = odb.dbWirePath()
+    segment = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(segment):
+            if not segment.shape.isVia():
+                wires.append(box(segment.shape.getBox()))
 print(f"patch_picture: {len(patch_cells)} spares used, {len(wires)} wire segments on {len(patch_nets)} nets",
       flush=True)
 if not patch_cells or not wires:

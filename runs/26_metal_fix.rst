@@ -1,0 +1,227 @@
+Metal-only change of release 1.2
+================================
+
+Release 1.2 adds ``IRQ_STATUS[2]`` ``LINE_ERROR`` and ``IRQ_ENABLE[2]``
+(Steppings, section Registers) to rev A and rev B in metal alone, as the
+steppings rev A1 and rev B1. The RTL, bench and model changes are patches in
+``eco/line_error``, and the layout change is the patch flow of ``eco/patch.mk``
+and ``eco/stepping/`` on each revision's routed database.
+
+Start
+-----
+
+The flow of this checkout rebuilt rev A and rev B (``make flow-gds eco``,
+75 minutes on eight threads). ``make stepping-start`` compares them with the
+digests of release 1.1's databases in ``eco/stepping/release_1_1.sha256``,
+taken from run ``signoff-8``:
+
+.. code-block:: none
+
+   start: build/flow/synth.v equal to release 1.1, netlist without source paths
+   start: build/flow/final.v equal to release 1.1, netlist without source paths
+   start: build/flow/final.def equal to release 1.1, file
+   start: build/flow/final.gds equal to release 1.1, GDS without header dates
+   start: build/revb/final.v equal to release 1.1, netlist without source paths
+   start: build/revb/final.def equal to release 1.1, file
+   start: build/revb/final.gds equal to release 1.1, GDS without header dates
+   start: PASS
+
+The synthesized netlist differs from release 1.1's only in the source
+attributes, which name the checkout's folder. ``make stepping-start-fault``
+sees the comparison fail on a DEF with one coordinate changed.
+
+Patch
+-----
+
+The patched copy was synthesized with the release's settings
+(``build/stepping/synth``). ``eco/stepping/patch_cones.py`` compares the two
+netlists register by register on 4,096 random patterns over the registers,
+ports and macro outputs, and proves each match it uses with Z3:
+
+.. code-block:: none
+
+   cones: 13366 registers compared, 5 added, 2 data pins changed, 182 base registers not in the new netlist
+   cones: added   u_axis_in.line_error$_DFF_PN0_ (sg13g2_dfrbpq_1)
+   cones: added   u_regs.irq_enable[2]$_SDFF_PN0_ (sg13g2_dfrbpq_1)
+   cones: added   u_regs.irq_status[2]$_SDFF_PN0_ (sg13g2_dfrbpq_1)
+   cones: added   u_shadow.pulse[3]$_SDFF_PN0_ (sg13g2_dfrbpq_1)
+   cones: added   u_shadow.pulse_first[3]$_SDFF_PN0_ (sg13g2_dfrbpq_1)
+   cones: changed u_regs.irq$_DFF_PN0_/D
+   cones: changed u_regs.read_data[2]$_DFFE_PN0P_/D
+   cones: 29 cut nets, 44 patch gates before mapping, 6 candidates refuted by proof, 1 proved but at the fanout limit
+   cones: 31 patch gates after mapping onto sg13g2_inv_1, sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_xor2_1, sg13g2_mux2_1, sg13g2_buf_1
+   cones: mapped patch against the new cones: proved
+
+The 182 base registers are the spare flops. The cones are cut at base nets
+proved equal to a cone's signal (a net at the fanout limit is passed over),
+and Yosys and ABC map what lies between the cuts and the registers onto the
+spare masters alone. The mapped patch is proved equal to the new netlist's
+cones before it is used. With 256 patterns the same walk proved fewer cuts and
+needed 33 gates.
+
+A second form was tried and left out: writing each changed register's data as
+its old data OR a small term. Counterexample patterns found a proved six-input
+term for ``irq``, but the mapped patch grew from 31 to 35 gates, and no term of
+twelve inputs or fewer was found for ``read_data[2]``.
+
+Placement and routing
+---------------------
+
+``eco/stepping/patch_apply.py`` puts the added registers on spare flops near
+the registers of the same unit, each with a spare MUX2 on ``scan_en``, and
+splices each into a chain of its own clock beside a flop on an ungated leaf
+of that clock, whose leaf it takes. The gates take free spares by a greedy
+choice and then moves and swaps while the weighted wire length falls. Rev B1
+takes rev A1's record and uses the same spares. ``eco/route_patch.tcl`` routes
+the patch nets alone with every other net held as special wiring. Each trial
+below ran both revisions, unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Trial
+     - Change
+     - Result
+   * - patch-1
+     - First route, 115 patch nets, rev A only
+     - Stopped after 30 iterations with 8 Metal2 shorts, each where a held
+       wire of another net crosses the output pin of a used spare. A spare's
+       unconnected output kept no access point free in the base routing.
+   * - patch-2
+     - Spares whose every access point lies under another net's Metal2 left
+       out, and the nets over the used spares' access points released
+       (3 nets)
+     - 0 DRC markers, DEF comparison PASS. Rev A missed hold by 0.089 ns
+       (fast) on the scan path from ``line_error`` to its chain neighbour,
+       which sat on another clock leaf. One base net had 9 loads, one had an
+       antenna violation (Metal3, ratio 289 against 200), and the worst patch
+       transition was 1.142 ns.
+   * - patch-3
+     - Chain neighbour on the added flop's own clock leaf, cut nets at the
+       fanout limit passed over, long spare-driven nets buffered in their
+       own cluster, and jumpers for antennas
+     - Rev A met every limit (setup +1.941 ns, hold +0.117/+0.030 ns, worst
+       patch transition 1.003 ns). Rev B's 0.75 ns limit would fail on
+       branches of base nets with weak drivers.
+   * - patch-4
+     - Base-net branches over 100 um start at a spare buffer or two spare
+       inverters beside the base net
+     - Rev A1 met every limit. Rev B1: 25 pins on 6 nets over 0.75 ns,
+       worst 0.973 ns (``_042441_``, a NOR2 with a 245 um branch).
+   * - patch-5
+     - Branch length weighted two and three times in the choice of spares
+     - Weight 2: rev A1 failed (1.403 ns). Weight 3: rev B1 worst 0.887 ns,
+       20 pins over, and one antenna violation.
+   * - patch-6
+     - Spare gates as buffer stages (NAND2, NOR2 and OR-AND as inverters,
+       MUX2 and XOR2 as buffers), gates whose output a clock wire crosses
+       left out, and output buffers up to 250 um from their driver
+     - Rev A1 met every limit. Rev B1 worst 1.053 ns, 11 pins over, where
+       weak drivers now drove a long wire to a distant buffer.
+   * - patch-7
+     - Each spare's drive reach by master in the choice of spares and of
+       output buffers, weight 3, branch buffers up to 140 um from the net,
+       and the added flop of the input stage placed near a copy of the
+       engine reset tree with a free load
+     - Rev A1 met every limit. Rev B1: 3 pins on one net over, worst
+       0.766 ns. Kept (Results).
+   * - patch-8
+     - As patch-7 with weight 4
+     - Rev B1 worst 0.826 ns, 5 pins over. Not kept.
+
+The patch sits at the mouth of the south channel, where the register file's
+read mux and decodes are, and only two clusters (``spare_032`` and
+``spare_087``) lie within 60 um of them. Their 22 cells cannot hold the
+register file's share of the logic together with the buffers that branches
+of its weak base nets need, so rev B1's transition limit binds there.
+
+Results
+-------
+
+The kept patch is patch-7, built by ``make stepping-a1 stepping-b1`` in this
+checkout and signed off in runs ``signoff-a1-1`` and ``signoff-b1-1``. Both
+steppings use the same 52 spares in 12 clusters:
+
+==================  =====  ==========================================
+Master              Used   Role
+==================  =====  ==========================================
+``sg13g2_dfrbp_1``  5      the added registers
+``sg13g2_mux2_1``   5      their scan muxes
+``sg13g2_nand2_1``  6      patch logic
+``sg13g2_nor2_1``   8      patch logic
+``sg13g2_inv_1``    7      patch logic
+``sg13g2_a21oi_1``  6      patch logic
+``sg13g2_o21ai_1``  4      patch logic
+``sg13g2_xor2_1``   1      buffer of a branch, its other input tied low
+``sg13g2_buf_4``    8      buffers of long nets and branches
+``sg13g2_buf_1``    2      buffers of branches
+==================  =====  ==========================================
+
+The patch adds 52 nets. With the base nets that gain or lose a pin and the
+nets released from the used spares' outputs (26 in rev A1, 27 in rev B1), 147
+nets are routed again in rev A1 and 148 in rev B1. The sign-off's frozen check
+counts the nets whose wiring changed (``patch_nets_rerouted`` in
+``runs/signoff.csv``). Seven pins of base
+cells move: the data pins of ``irq`` and ``read_data[2]`` and the scan inputs
+of the five flops that now follow an added register. No cell was added,
+removed, moved or resized.
+
+======================================  ==================================  ==================================
+Register                                Spare flop, clock leaf              Chain position
+======================================  ==================================  ==================================
+``u_axis_in.line_error``                ``spare_039``, core_clk leaf 116    between ``u_plan.next[354]`` and
+                                                                            ``[353]``
+``u_shadow.pulse[3]``                   ``spare_040``, core_clk leaf 877    between ``u_shadow.pulse[2]`` and
+                                                                            ``pulse_first[2]``
+``u_shadow.pulse_first[3]``             ``spare_132``, core_clk leaf 876    between two line-store holding
+                                                                            flops
+``u_regs.irq_status[2]``                ``spare_087``, cfg_clk leaf 4_11    between ``reg_width[4]`` and
+                                                                            ``irq_status[0]``
+``u_regs.irq_enable[2]``                ``spare_032``, cfg_clk leaf 4_8     between ``u_cfg_reset.stage[1]``
+                                                                            and ``read_data[1]``
+======================================  ==================================  ==================================
+
+All five land in chain 3, which grows from 1,670 to 1,675 flops. The
+``cfg_clk`` flops stand among the ``cfg_clk`` flops at the start of chain 3,
+ahead of its lockup latch. The plan said "after the lockup latch", but chain 3
+starts with its ``cfg_clk`` flops and reaches ``core_clk`` through the latch,
+and the scan check fails a ``cfg_clk`` cell placed behind it.
+
+The masks that changed, from the GDS comparison of ``make stepping-a1``
+(``build/a1/reports/masks.rpt``), are Metal1, Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5. Active, poly, contacts, wells, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are unchanged, and every difference lies
+within (1463, 0) to (2026, 1418) um. Rev B1 changes the same nine masks.
+
+Timing on each database's own extraction (``eco/stepping/report.tcl``,
+functional mode):
+
+======================================  ===============  ===============  ===============  ===============
+Figure                                  Rev A            Rev A1           Rev B            Rev B1
+======================================  ===============  ===============  ===============  ===============
+Setup WNS, slow corner                  +1.942 ns        +1.942 ns        +1.942 ns        +1.942 ns
+Hold WNS, slow corner                   +0.117 ns        +0.117 ns        +0.096 ns        +0.096 ns
+Hold WNS, fast corner                   +0.030 ns        +0.030 ns        +0.022 ns        +0.022 ns
+Setup through the patch, slow                            +4.371 ns                         +4.348 ns
+Hold through the patch, fast                             +0.238 ns                         +0.217 ns
+Worst transition, slow corner           1.073 ns         1.096 ns         0.675 ns         0.766 ns
+Transition limit                        1.2 ns           1.2 ns           0.75 ns          0.75 ns
+======================================  ===============  ===============  ===============  ===============
+
+Rev A1's worst transition is a base net released from a used spare's output
+and routed again (``place33621/A``). Rev B1 misses its limit on one base net,
+``_097664_``, whose driver in the register file's write decode now has a
+217 um branch to ``spare_040_nor2_1_3``: 0.766 ns on three pins against
+0.75 ns. The item stands in ``signoff/pending``.
+
+What failed or went unchecked
+-----------------------------
+
+- Rev B1's transition limit, as above. The next step is a repair pass on the
+  extracted stepping that moves the gate of a slow branch nearer its base net
+  or buffers the branch, before the steppings are built again together.
+- The full ``make signoff`` of the four levels from one clean checkout, ``make
+  release`` and the full DRC decks on the steppings' GDS have not run.
+- Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4
+  and Metal5 alone (rev A1 adds 6 Metal5 and 4 Via4 shapes). It was not tried.

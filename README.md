@@ -5,7 +5,10 @@ into one luminance image by Laplacian-pyramid exposure fusion, and scales the
 visible chroma to match. It takes AXI4-Stream video at one pixel per clock,
 has AXI4-Lite registers with a frame-done interrupt, and is built in IHP
 SG13G2 at 85 MHz with ten 2048 x 64 SRAM macros. The block is implemented
-flat, with `LEVELS = 2`.
+flat, with `LEVELS = 2`. It comes as rev A (surveillance) and rev B
+(automotive, made by an ECO on rev A's routed database), and as their
+metal-only steppings rev A1 and rev B1, which add a line-length error to the
+interrupt status (`doc/stepping.rst`).
 
 ![Routed layout](runs/layout.png)
 
@@ -13,7 +16,32 @@ The picture shows rev A's routed database from run `signoff-8`: the two macro
 rows at the north and south edges, the placed cells in the band between
 them, the 182 spare cell clusters (orange) and the pins on the west, east and
 south edges (`runs/density.png` gives the cell density of the band, with the
-clusters in blue). Rev B has the same floorplan.
+clusters in blue). Rev B has the same floorplan. `runs/layout_a1.png` and
+`runs/layout_a1_patch.png` mark rev A1's patch: the spares in use (blue) and
+the nets routed again (red).
+
+## Release 1.2
+
+Release 1.2 adds the steppings rev A1 (`ife_a1`) and rev B1 (`ife_b1`), made
+in metal alone from rev A's and rev B's routed databases of release 1.1. **It
+is not released yet.** In this checkout `make` rebuilt rev A and rev B, which
+are byte for byte release 1.1's (GDS but for header dates), and the patch flow
+built both steppings from them:
+
+- `ife_a1`: run `signoff-a1-1` (see the table below for its verdict), with
+  every project check.
+- `ife_b1`: run `signoff-b1-1`. Rev B1 misses its 0.75 ns transition limit by
+  16 ps on one net of the register file (0.766 ns), which stands in
+  `signoff/pending`, so the best it can give is SIGNOFF OPEN.
+- Not run: one `make signoff` of the four levels from a clean checkout,
+  `make release` on the four levels, the hand-off views and the full DRC
+  decks of the steppings.
+
+The figures of the steppings come from commit STEPPING_COMMIT and the runs
+above; `runs/26_metal_fix.rst` has the record. The patch uses 52 spares in 12
+clusters for 31 logic gates, the five added registers with their scan muxes,
+and 11 buffer stages, routes 147 nets again (148 in rev B1) and changes the
+masks Metal1 to Metal5 and Via1 to Via4.
 
 ## Release 1.1
 
@@ -74,6 +102,29 @@ on its own database, except the full DRC decks, which ran on the GDS files of
 | DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on this GDS (`decks-2`) | clean in sign-off; main deck and extra decks 1 to 5 clean, extra deck 0 not run (`decks-3`) |
 | Cells | about 32,000 | 65,086 logic cells and 13,358 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
+### Targets of the steppings
+
+Rev A1 and rev B1 keep every target of their revision that the table above
+gives, since their cells, macros, pins and power grid are those of rev A and
+rev B. The figures below are those that the change can move, from runs
+`signoff-a1-1` and `signoff-b1-1` and the stepping reports of the same
+databases (`runs/26_metal_fix.rst`).
+
+| Target | Required | Rev A1 | Rev B1 |
+| --- | --- | --- | --- |
+| Function | `LINE_ERROR` as `doc/stepping.rst` gives it | 12 of 12 bench runs on the patched RTL, the new `line_error` run included; gate simulation of the routed netlist passes | same |
+| Equivalence | routed netlist to the patched RTL's synthesized netlist and to the patched RTL | proved (`equiv`, `rtl`) | proved |
+| Metal only | no cell added, removed, moved or resized; base layers, ports, pins, pin order and outline of the revision | 0 cells changed; frozen PASS; patch guard PASS | same |
+| Masks changed | as few as the patch needs | Metal1 to Metal5, Via1 to Via4 (9) | the same 9 |
+| Spares used | as few as the patch needs | 52 of 2,002 in 12 clusters | the same 52 |
+| Nets routed again | the patch nets alone | 147 (52 new) | 148 (52 new) |
+| Setup, slow corner | WNS >= 0 | +1.942 ns | +1.942 ns |
+| Hold, slow and fast | >= 0 | +0.117 ns, +0.030 ns | +0.096 ns, +0.022 ns |
+| Maximum transition | 1.2 ns (A1), 0.75 ns (B1) | 1.096 ns | **0.766 ns, 16 ps over on one net (open)** |
+| Scan | every flop on a chain | chain 3 holds 1,675 flops, the others as before; shift simulation passes | same |
+| DRC, LVS | clean | clean in sign-off (main and well decks); extra decks not run | see `signoff-b1-1` |
+| Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.74% of lines, 99.01% of branches; 29 of 30 and 20 of 20 | same RTL |
+
 The run names refer to `runs/runs.csv`, and each run that decided something
 has a record in `runs/`: the spare cells in `runs/23_spare_cells.rst`, the
 ECO's repeats in `runs/21_eco_convergence.rst`, the timing models in
@@ -82,7 +133,10 @@ and the release run in `runs/25_release.rst`.
 
 ## Closed and open
 
-Closed: the specification and reference model, the RTL at full size (ten
+Closed: the steppings' specification, patches and patch flow (release 1.2,
+with rev A1 signed off in `signoff-a1-1`; see above), the ECO's guard on the
+spare cells and the new patch guard, each seen to fail on a bad input
+(`make eco-spare-guard-fault`, `make patch-guard-fault`), the specification and reference model, the RTL at full size (ten
 macros, 1280-pixel lines, `LEVELS = 2`), the testbench with fifteen runs and
 mutants, the formal proofs, the constraints of both modes, the flow to GDS on
 the frozen outline with spare cells and a repair stage on extracted wires,
@@ -123,9 +177,20 @@ Open, and listed as weaknesses:
   parasitics and sign-off figures of the two runs are the same, and their GDS
   files differ only in header dates, so the SHA-256 in the DRC record is that
   of the hand-off's GDS but not that of `signoff-8`'s.
-- The ECO's own guard on the spare cells (a pass stops if a spare was
-  removed, resized or moved) has not been seen to fail on a bad input, and no
-  metal-only fix has been tried on the spares.
+- Rev B1 misses its 0.75 ns transition limit by 16 ps (0.766 ns) on one base
+  net of the register file, whose 217 um branch to a spare gate starts at a
+  weak driver. The two clusters beside the register file have no spare left
+  for a buffer there, and five placements of the patch gave 0.766 to
+  1.053 ns (`runs/26_metal_fix.rst`). A repair pass on the extracted stepping
+  is the next step.
+- Release 1.2 has not had its release run: one `make signoff` of the four
+  levels from a clean checkout, `make release`, the hand-off views of the
+  steppings and the full DRC decks on their GDS files are still to run.
+- The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
+  route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
+- The patch flow proves every cut and the mapped patch, but finds the changed
+  registers on random patterns, so a register whose change those patterns
+  miss would be left out; sign-off's `equiv` would then fail.
 - In `signoff-4` the ECO read one buffered clock net at 0.824 ns where
   sign-off read 0.675 ns. The ECO's report agrees with sign-off within
   0.6 ps on the same parasitics, and a pass's own report after repair reads a
@@ -143,7 +208,9 @@ runs `signoff` on the design description, the testbench, its coverage and
 its mutants, runs
 the formal proofs, takes the design through synthesis and placement with the
 floorplan check and early sign-off, and runs the four-state simulation on the
-netlist. From a clean checkout it took 20 minutes on 15 cores.
+netlist. For the steppings it builds the patched copy, runs its model's
+self-test and its bench, and holds the constraints of `ife_revb`, `ife_a1` and
+`ife_b1` to their limits on the synthesized netlists (`signoff run --early`). From a clean checkout it took 20 minutes on 15 cores.
 
 Other targets: `make model` (reference model and cases), `make formal`,
 `make formal-reach` (the weight port's cover and its failing unpaired case,
@@ -158,7 +225,16 @@ revisions, in `build/handoff/reva` and `build/handoff/revb`), `make -j4
 model-compare` (the timing models against the flat design, after `make
 handoff`), `make handoff-figures HANDOFF_RUN=NAME` (the timing models' tables
 in `doc/model_figures.rst`) and `make decks` (the main and extra DRC decks on
-both GDS files, several hours).
+every level's GDS, several hours each).
+
+For the steppings: `make stepping-function` (bench, coverage and mutants of
+the patched copy), `make stepping-a1` and `make stepping-b1` (the patch flow
+to GDS, with the mask comparison and the timing reports), `make signoff-a1`
+and `make signoff-b1`, `make stepping-start` and `make stepping-start-fault`
+(the rebuilt databases against release 1.1's digests), `make route-patch-bad`,
+`make patch-guard-fault`, `make eco-spare-guard-fault` and
+`make spare-patch-test` (the checks seen to fail on bad inputs), and
+`make stepping-picture`.
 
 ### Release procedure
 
@@ -168,15 +244,19 @@ Run these two commands in a clean checkout, one after the other:
     make release
 
 `make signoff` builds rev A to GDS, remaking only the stages whose inputs
-changed, applies the rev B ECO to rev A's routed database, and runs the full
-sign-off and the project's own checks on both revisions. `SIGNOFF_ARGS=--record`
-renews `runs/signoff.csv`. `make release` then applies `signoff run --release`
-to `ife` and `ife_revb`, one after the other, with the output folders
-`build/signoff/ife_release` and `build/signoff/ife_revb_release`; `signoff`
-refuses `--release` together with `--record`, so the two cannot be one run.
-In `signoff-8`, `make signoff` took 158 minutes on eight threads
-and `make release` 53 minutes, outside CI. Run `make handoff` and `make
-decks` afterwards for the deliverables.
+changed, applies the rev B ECO to rev A's routed database, builds rev A1 and
+rev B1 from them, and runs the full sign-off and the project's own checks on
+the four levels, one after the other, so that no two sign-offs are at DRC and
+LVS together. It writes the run's time and peak memory to
+`build/signoff/run.txt`. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+`make release` then applies `signoff run --release` to the four levels, one
+after the other, with an output folder each (`build/signoff/ife_release` and
+so on). `signoff` refuses `--release` together with `--record`, so the two
+cannot be one run. In `signoff-8`, the two levels of release 1.1 took 158
+minutes on eight threads and `make release` 53 minutes, outside CI. In this
+checkout each stepping's sign-off with its project checks took about 29
+minutes (`signoff-a1-1`). Run `make handoff` and `make decks` afterwards for
+the deliverables.
 
 ### Tools
 
@@ -201,8 +281,9 @@ decks` afterwards for the deliverables.
 | `formal/` | proofs of the register commit rules, the row plan and the weight port |
 | `constraints/` | SDC of each mode |
 | `flow/` | synthesis settings, the physical flow stages and the hand-off views |
-| `eco/` | the rev B ECO and its constraints |
+| `eco/` | the rev B ECO and its constraints, the steppings' patches (`eco/line_error`) and patch flow (`eco/stepping`, `eco/patch.mk`) |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration of the four levels, the DRC deck configurations and the locked limits |
+| `designs/` | design descriptions of the steppings, which name the patched copy |
 | `doc/` | specification, interface, design review, physical flow, integration notes |
 | `runs/` | run table, run records, spare cell reports and the layout pictures |
