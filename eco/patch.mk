@@ -148,3 +148,9 @@ stepping-ci: stepping-model $(STEPPING_SYNTH_BUILD)/synth.tsv flow-synth
 stepping-picture: build/a1/final.odb
 	openroad -no_splash -no_init -python -exit eco/stepping/patch_picture.py build/a1/final.odb \
 		build/a1/patch/patch.json runs/layout_a1.png runs/layout_a1_patch.png
+
+# Patch reports of both steppings, for the run record
+.PHONY: stepping-reports
+stepping-reports: build/a1/patch/patched.def build/b1/patch/patched.def
+	$(PYTHON) eco/stepping/patch_report.py build/a1/patch/patch.json runs/patch_a1.rpt
+	$(PYTHON) eco/stepping/patch_report.py build/b1/patch/patch.json runs/patch_b1.rpt

@@ -215,6 +215,30 @@ and routed again (``place33621/A``). Rev B1 misses its limit on one base net,
 217 um branch to ``spare_040_nor2_1_3``: 0.766 ns on three pins against
 0.75 ns. The item stands in ``signoff/pending``.
 
+Sign-off
+--------
+
+``signoff-a1-1`` gave SIGNOFF PASS for ``ife_a1`` (30 checks passed), with
+frozen, equiv, rtl, gate simulation, DRC and LVS among them, and every project
+check passed, the patch guard included (``runs/patch_guard_a1.rpt``,
+``runs/spare_cells_a1.rpt``). ``signoff-b1-1`` gave SIGNOFF OPEN for
+``ife_b1``: 29 checks passed and only ``electrical`` is open, on the pending
+row of the transition above. Its project checks all passed
+(``runs/patch_guard_b1.rpt``, ``runs/spare_cells_b1.rpt``). The patch records
+are in ``runs/patch_a1.rpt`` and ``runs/patch_b1.rpt``.
+
+.. code-block:: none
+
+   SIGNOFF PASS ife_a1: 30 passed; not applicable: rebuilt, levels, faults, record
+   slew/func/slow_1p08V_125C fail 3 pins over; worst spare_040_nor2_1_3/A 0.7662 ns (at most 0.75)
+   SIGNOFF OPEN ife_b1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+A first sign-off of rev A1 failed ``frozen`` on the outline and the project's
+utilization check: a database read back from a DEF takes its core area from
+the rows, which leave out the macro rows. The patch guard failed too, because
+the macros' LOCKED placement reads back as FIRM. ``eco/stepping/load_def.tcl``
+now restores both from the base, and the second run passed.
+
 What failed or went unchecked
 -----------------------------
 

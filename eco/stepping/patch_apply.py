@@ -295,7 +295,7 @@ homes = {
     "u_regs.irq_enable[2]$_SDFF_PN0_": "u_regs.irq_enable[1]$_SDFF_PN0_",
 }
 reuse_record = json.load(open(reuse)) if reuse else None
-record = {"revision": revision, "base": base_path, "spares_used": {}, "rewired_pins": [], "nets": [],
+record = {"revision": revision, "base": os.path.relpath(base_path), "spares_used": {}, "rewired_pins": [], "nets": [],
           "registers": {}, "gates": [], "buffers": []}
 net_count = [0]
 

@@ -28,16 +28,20 @@ is not released yet.** In this checkout `make` rebuilt rev A and rev B, which
 are byte for byte release 1.1's (GDS but for header dates), and the patch flow
 built both steppings from them:
 
-- `ife_a1`: run `signoff-a1-1` (see the table below for its verdict), with
-  every project check.
-- `ife_b1`: run `signoff-b1-1`. Rev B1 misses its 0.75 ns transition limit by
-  16 ps on one net of the register file (0.766 ns), which stands in
-  `signoff/pending`, so the best it can give is SIGNOFF OPEN.
+- `ife_a1`: **SIGNOFF PASS** in run `signoff-a1-1` (30 checks passed;
+  rebuilt, levels, faults and record not applicable), and every project check
+  passed: four-state simulation, scan shift, utilization, clock report, hold
+  share, spare cells and the patch guard. The run took 30 minutes.
+- `ife_b1`: **SIGNOFF OPEN** in run `signoff-b1-1` (29 checks passed, 31
+  minutes), and every project check passed. The one open item: rev B1 misses
+  its 0.75 ns transition limit by 16 ps on one net of the register file
+  (0.766 ns on three pins), which stands in `signoff/pending`. Rev B1 is
+  therefore not signed off.
 - Not run: one `make signoff` of the four levels from a clean checkout,
   `make release` on the four levels, the hand-off views and the full DRC
   decks of the steppings.
 
-The figures of the steppings come from commit STEPPING_COMMIT and the runs
+The figures of the steppings come from commit ce2a51a and the runs
 above; `runs/26_metal_fix.rst` has the record. The patch uses 52 spares in 12
 clusters for 31 logic gates, the five added registers with their scan muxes,
 and 11 buffer stages, routes 147 nets again (148 in rev B1) and changes the
@@ -122,7 +126,9 @@ databases (`runs/26_metal_fix.rst`).
 | Hold, slow and fast | >= 0 | +0.117 ns, +0.030 ns | +0.096 ns, +0.022 ns |
 | Maximum transition | 1.2 ns (A1), 0.75 ns (B1) | 1.096 ns | **0.766 ns, 16 ps over on one net (open)** |
 | Scan | every flop on a chain | chain 3 holds 1,675 flops, the others as before; shift simulation passes | same |
-| DRC, LVS | clean | clean in sign-off (main and well decks); extra decks not run | see `signoff-b1-1` |
+| Hold cells | under 8% of the cell area (B1) | 0.44% | 105 cells counted, 0.09% |
+| DRC, LVS | clean | clean in sign-off (main and well decks) | clean in sign-off (main and well decks) |
+| Extra DRC decks | clean | not run to their end (`runs/26_metal_fix.rst`) | not run |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.74% of lines, 99.01% of branches; 29 of 30 and 20 of 20 | same RTL |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -134,9 +140,10 @@ and the release run in `runs/25_release.rst`.
 ## Closed and open
 
 Closed: the steppings' specification, patches and patch flow (release 1.2,
-with rev A1 signed off in `signoff-a1-1`; see above), the ECO's guard on the
-spare cells and the new patch guard, each seen to fail on a bad input
-(`make eco-spare-guard-fault`, `make patch-guard-fault`), the specification and reference model, the RTL at full size (ten
+with rev A1 signed off in `signoff-a1-1`), the ECO's guard on the spare cells
+and the new patch guard, each seen to fail on a bad input
+(`make eco-spare-guard-fault`, `make patch-guard-fault`), the specification
+and reference model, the RTL at full size (ten
 macros, 1280-pixel lines, `LEVELS = 2`), the testbench with fifteen runs and
 mutants, the formal proofs, the constraints of both modes, the flow to GDS on
 the frozen outline with spare cells and a repair stage on extracted wires,
