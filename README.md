@@ -25,8 +25,9 @@ the nets routed again (red).
 Release 1.2 adds the steppings rev A1 (`ife_a1`) and rev B1 (`ife_b1`), made
 in metal alone from rev A's and rev B's routed databases of release 1.1. **It
 is not released yet.** In this checkout `make` rebuilt rev A and rev B, which
-are byte for byte release 1.1's (GDS but for header dates), and the patch flow
-built both steppings from them:
+are release 1.1's (DEF and final netlists byte for byte, the synthesized
+netlist but for its source paths and the GDS but for its header dates), and
+the patch flow built both steppings from them:
 
 - `ife_a1`: **SIGNOFF PASS** in run `signoff-a1-1` (30 checks passed;
   rebuilt, levels, faults and record not applicable), and every project check
