@@ -129,6 +129,12 @@ below ran both revisions, unless it says otherwise.
    * - patch-8
      - As patch-7 with weight 4
      - Rev B1 worst 0.826 ns, 5 pins over. Not kept.
+   * - patch-9
+     - As patch-7, with the branch of ``_097664_`` weighted 20 times, a
+       trial by hand of the repair that the next step would automate
+     - That branch became short, but the gates it pulled along left another
+       base-net branch long: rev B1 worst 0.927 ns (``spare_162_nor2_1_3/A``),
+       18 electrical violations. Not kept.
 
 The patch sits at the mouth of the south channel, where the register file's
 read mux and decodes are, and only two clusters (``spare_032`` and
@@ -242,9 +248,12 @@ now restores both from the base, and the second run passed.
 What failed or went unchecked
 -----------------------------
 
-- Rev B1's transition limit, as above. The next step is a repair pass on the
-  extracted stepping that moves the gate of a slow branch nearer its base net
-  or buffers the branch, before the steppings are built again together.
+- Rev B1's transition limit, as above. Patch-9 shows that pulling one gate to
+  its base net pushes the shortage of spares beside the register file onto
+  another branch. A repair must therefore add buffer capacity there, for
+  example by moving the two register file flops and their scan muxes out of
+  ``spare_032`` and ``spare_087`` to free those clusters for branch buffers,
+  or shrink the register file's share of the patch.
 - The full ``make signoff`` of the four levels from one clean checkout, ``make
   release`` and the full DRC decks on the steppings' GDS have not run.
 - Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4

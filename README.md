@@ -188,9 +188,10 @@ Open, and listed as weaknesses:
 - Rev B1 misses its 0.75 ns transition limit by 16 ps (0.766 ns) on one base
   net of the register file, whose 217 um branch to a spare gate starts at a
   weak driver. The two clusters beside the register file have no spare left
-  for a buffer there, and five placements of the patch gave 0.766 to
-  1.053 ns (`runs/26_metal_fix.rst`). A repair pass on the extracted stepping
-  is the next step.
+  for a buffer there, and six placements of the patch gave 0.766 to
+  1.053 ns (`runs/26_metal_fix.rst`). The next step is to free those
+  clusters for buffers, for example by moving the register file's two added
+  flops and their scan muxes out of them.
 - Release 1.2 has not had its release run: one `make signoff` of the four
   levels from a clean checkout, `make release`, the hand-off views of the
   steppings and the full DRC decks on their GDS files are still to run.
