@@ -135,6 +135,13 @@ below ran both revisions, unless it says otherwise.
      - That branch became short, but the gates it pulled along left another
        base-net branch long: rev B1 worst 0.927 ns (``spare_162_nor2_1_3/A``),
        18 electrical violations. Not kept.
+   * - patch-10
+     - As patch-7, with the register file's two added flops and their scan
+       muxes kept out of ``spare_032`` and ``spare_087``, a trial by hand
+     - Every base-net branch got a buffer, but the flops moved 185 to 296 um
+       from their homes and their outputs and an OR-AND's output ran long:
+       rev B1 worst 0.962 ns (``spare_087_o21ai_1_5/B1``), 19 electrical
+       violations. Not kept.
 
 The patch sits at the mouth of the south channel, where the register file's
 read mux and decodes are, and only two clusters (``spare_032`` and
@@ -248,12 +255,12 @@ now restores both from the base, and the second run passed.
 What failed or went unchecked
 -----------------------------
 
-- Rev B1's transition limit, as above. Patch-9 shows that pulling one gate to
-  its base net pushes the shortage of spares beside the register file onto
-  another branch. A repair must therefore add buffer capacity there, for
-  example by moving the two register file flops and their scan muxes out of
-  ``spare_032`` and ``spare_087`` to free those clusters for branch buffers,
-  or shrink the register file's share of the patch.
+- Rev B1's transition limit, as above. Patch-9 and patch-10 show that moving
+  cells around the register file only moves the shortage of spares there from
+  one net to another. The register file's share of the patch must shrink,
+  since it rebuilds the read mux of bit 2 and the interrupt term from their
+  inputs, or the choice of spares must place gates and buffers together with
+  each net's drive in view, in one pass.
 - The full ``make signoff`` of the four levels from one clean checkout, ``make
   release`` and the full DRC decks on the steppings' GDS have not run.
 - Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4

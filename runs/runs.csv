@@ -59,3 +59,4 @@ patch-8,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,
 signoff-a1-1,ce2a51a,rev A1 sign-off (release 1.2),1.942,0.000,0.030,0,0,1685440,signoff run signoff/ife_a1.toml --record and the project checks on patch-7's rev A1: SIGNOFF PASS (30 passed) and every project check passed in 30 min; frozen 0 changes; 52 spares used; chain 3 1675 flops; worst slew 1.096 ns; an earlier run failed frozen (outline) and utilization on the core area that a DEF read back loses and the guard on the macros' LOCKED status read back as FIRM
 signoff-b1-1,ce2a51a,rev B1 sign-off (release 1.2),1.942,0.000,0.022,0,0,1687514,signoff run signoff/ife_b1.toml --record and the project checks on patch-7's rev B1: SIGNOFF OPEN (29 passed; electrical open: 3 pins at 0.766 ns against 0.75 ns on _097664_) and every project check passed in 31 min; hold cells 0.09%
 patch-9,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with the branch of _097664_ weighted 20 times: that branch short but rev B1 0.927 ns on another branch with 18 electrical violations; not kept
+patch-10,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with the register file's added flops and scan muxes kept out of spare_032 and spare_087: every branch buffered but flops 185 to 296 um from home; rev B1 0.962 ns with 19 electrical violations; not kept

@@ -189,9 +189,9 @@ Open, and listed as weaknesses:
   net of the register file, whose 217 um branch to a spare gate starts at a
   weak driver. The two clusters beside the register file have no spare left
   for a buffer there, and six placements of the patch gave 0.766 to
-  1.053 ns (`runs/26_metal_fix.rst`). The next step is to free those
-  clusters for buffers, for example by moving the register file's two added
-  flops and their scan muxes out of them.
+  1.053 ns and two trials by hand did no better (`runs/26_metal_fix.rst`).
+  The register file's share of the patch must shrink, or the choice of spares
+  must weigh each net's drive together with the buffers it needs.
 - Release 1.2 has not had its release run: one `make signoff` of the four
   levels from a clean checkout, `make release`, the hand-off views of the
   steppings and the full DRC decks on their GDS files are still to run.
