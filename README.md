@@ -188,7 +188,7 @@ Open, and listed as weaknesses:
 - Rev B1 misses its 0.75 ns transition limit by 16 ps (0.766 ns) on one base
   net of the register file, whose 217 um branch to a spare gate starts at a
   weak driver. The two clusters beside the register file have no spare left
-  for a buffer there, and six placements of the patch gave 0.766 to
+  for a buffer there, and five placements of the patch gave 0.766 to
   1.053 ns and two trials by hand did no better (`runs/26_metal_fix.rst`).
   The register file's share of the patch must shrink, or the choice of spares
   must weigh each net's drive together with the buffers it needs.
