@@ -261,7 +261,10 @@ What failed or went unchecked
   since it rebuilds the read mux of bit 2 and the interrupt term from their
   inputs, or the choice of spares must place gates and buffers together with
   each net's drive in view, in one pass.
-- The full ``make signoff`` of the four levels from one clean checkout, ``make
-  release`` and the full DRC decks on the steppings' GDS have not run.
+- The full ``make signoff`` of the four levels from one clean checkout and
+  ``make release`` have not run. ``make decks-ife_a1`` ran the main deck and
+  all six extra decks on rev A1's GDS (SHA-256 5e967288...0329, the file that
+  ``signoff-a1-1`` judged) in run ``decks-4``: 0 markers in every deck, 125
+  minutes, ``drc`` PASS. The decks have not run on rev B1's GDS.
 - Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4
   and Metal5 alone (rev A1 adds 6 Metal5 and 4 Via4 shapes). It was not tried.

@@ -60,3 +60,4 @@ signoff-a1-1,ce2a51a,rev A1 sign-off (release 1.2),1.942,0.000,0.030,0,0,1685440
 signoff-b1-1,ce2a51a,rev B1 sign-off (release 1.2),1.942,0.000,0.022,0,0,1687514,signoff run signoff/ife_b1.toml --record and the project checks on patch-7's rev B1: SIGNOFF OPEN (29 passed; electrical open: 3 pins at 0.766 ns against 0.75 ns on _097664_) and every project check passed in 31 min; hold cells 0.09%
 patch-9,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with the branch of _097664_ weighted 20 times: that branch short but rev B1 0.927 ns on another branch with 18 electrical violations; not kept
 patch-10,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with the register file's added flops and scan muxes kept out of spare_032 and spare_087: every branch buffered but flops 185 to 296 um from home; rev B1 0.962 ns with 19 electrical violations; not kept
+decks-4,ce2a51a,full DRC decks on rev A1's GDS (release 1.2),,,,,0,,make decks-ife_a1 on the GDS that signoff-a1-1 judged (SHA-256 5e967288...0329): main deck and all six extra decks 0 markers; 125 min; drc PASS

@@ -38,9 +38,10 @@ the patch flow built both steppings from them:
   its 0.75 ns transition limit by 16 ps on one net of the register file
   (0.766 ns on three pins), which stands in `signoff/pending`. Rev B1 is
   therefore not signed off.
+- Full DRC decks: the main deck and all six extra decks found 0 markers on
+  rev A1's GDS in run `decks-4` (125 minutes). They have not run on rev B1's.
 - Not run: one `make signoff` of the four levels from a clean checkout,
-  `make release` on the four levels, the hand-off views and the full DRC
-  decks of the steppings.
+  `make release` on the four levels and the hand-off views of the steppings.
 
 The figures of the steppings come from commit ce2a51a and the runs
 above; `runs/26_metal_fix.rst` has the record. The patch uses 52 spares in 12
@@ -129,7 +130,7 @@ databases (`runs/26_metal_fix.rst`).
 | Scan | every flop on a chain | chain 3 holds 1,675 flops, the others as before; shift simulation passes | same |
 | Hold cells | under 8% of the cell area (B1) | 0.44% | 105 cells counted, 0.09% |
 | DRC, LVS | clean | clean in sign-off (main and well decks) | clean in sign-off (main and well decks) |
-| Extra DRC decks | clean | not run to their end (`runs/26_metal_fix.rst`) | not run |
+| Extra DRC decks | clean | main and all six extra decks 0 markers (`decks-4`) | not run |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.74% of lines, 99.01% of branches; 29 of 30 and 20 of 20 | same RTL |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -194,7 +195,7 @@ Open, and listed as weaknesses:
   must weigh each net's drive together with the buffers it needs.
 - Release 1.2 has not had its release run: one `make signoff` of the four
   levels from a clean checkout, `make release`, the hand-off views of the
-  steppings and the full DRC decks on their GDS files are still to run.
+  steppings and the full DRC decks on rev B1's GDS are still to run.
 - The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
   route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
 - The patch flow proves every cut and the mapped patch, but finds the changed
