@@ -142,6 +142,21 @@ below ran both revisions, unless it says otherwise.
        from their homes and their outputs and an OR-AND's output ran long:
        rev B1 worst 0.962 ns (``spare_087_o21ai_1_5/B1``), 19 electrical
        violations. Not kept.
+   * - patch-11
+     - As patch-7, and a branch with no clear spare in reach may take a
+       covered one for its buffer stage, the nets whose Metal2 crosses its
+       output released and routed again
+     - ``_097664_``'s branch starts at ``spare_032_buf_1_8``, 41 um from the
+       net. But ``net32497``'s branch took ``spare_032_inv_1_0`` and then
+       ``spare_032_o21ai_1_5`` as its driving inverter, whose reach is
+       140 um: rev A1 1.161 ns and rev B1 1.135 ns at
+       ``spare_033_nand2_1_2/A``. Not kept.
+   * - patch-12
+     - As patch-11, and a stage's last cell must reach the branch that it
+       drives: of two inverters, the one with the longer reach goes second
+     - 0 DRC markers and DEF comparison PASS on both. Rev A1 met every limit
+       (worst 1.096 ns, 0.771 ns at a patch pin). Rev B1 worst 0.720 ns at
+       ``_237153_/B`` against 0.75 ns. Kept.
 
 The patch sits at the mouth of the south channel, where the register file's
 read mux and decodes are, and only two clusters (``spare_032`` and

@@ -61,3 +61,5 @@ signoff-b1-1,ce2a51a,rev B1 sign-off (release 1.2),1.942,0.000,0.022,0,0,1687514
 patch-9,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with the branch of _097664_ weighted 20 times: that branch short but rev B1 0.927 ns on another branch with 18 electrical violations; not kept
 patch-10,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with the register file's added flops and scan muxes kept out of spare_032 and spare_087: every branch buffered but flops 185 to 296 um from home; rev B1 0.962 ns with 19 electrical violations; not kept
 decks-4,ce2a51a,full DRC decks on rev A1's GDS (release 1.2),,,,,0,,make decks-ife_a1 on the GDS that signoff-a1-1 judged (SHA-256 5e967288...0329): main deck and all six extra decks 0 markers; 125 min; drc PASS
+patch-11,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with covered spares allowed as branch buffer stages when no clear one is in reach (nets over their outputs released): _097664_ buffered by spare_032_buf_1_8; but net32497's branch got spare_032_inv_1_0 then spare_032_o21ai_1_5 as the driving inverter: rev A1 1.161 ns and rev B1 1.135 ns at spare_033_nand2_1_2/A; not kept
+patch-12,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-11 with each branch stage's last cell reaching its branch (inverter pairs ordered by reach): 0 DRC markers and DEF comparison PASS on both; rev A1 worst 1.096 ns (patch pins 0.771 ns); rev B1 worst 0.720 ns at _237153_/B against 0.75 ns; kept

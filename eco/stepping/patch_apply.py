@@ -197,6 +197,10 @@ if os.environ.get("PATCH_USE_COVERED", "0") == "1":
 else:
     covered |= clocked
     log("%d spares whose output has no access point clear of other nets' Metal2, left out" % len(covered))
+# A buffer stage for a branch that has no clear spare within reach may still take a covered one: the nets whose
+# Metal2 crosses its output are released and routed again with the patch, as for every used spare, and a clock
+# wire across it still rules it out.
+stage_fallback = covered - clocked
 
 
 def take_spare(master, position, avoid=()):
@@ -598,23 +602,30 @@ INVERTERS = {"sg13g2_inv_1": ("A", "Y", 0), "sg13g2_nand2_1": ("A", "Y", 10), "s
              "sg13g2_o21ai_1": ("B1", "Y", 15)}
 
 
-def find_stage(spot, reach):
+# The stage's last cell drives the rest of the wire, so its reach must cover the length that it drives (need): of
+# two inverters, the one with the longer reach goes second.
+def find_stage(spot, reach, fallback=False, need=0.0):
     best = None
     for cluster, entry in clusters.items():
         gap = distance(entry["position"], spot)
         if gap > reach:
             continue
-        free = [inst for inst in entry["cells"] if inst.getName() not in used and inst.getName() not in covered]
+        free = [inst for inst in entry["cells"] if inst.getName() not in used and
+                (inst.getName() not in covered or (fallback and inst.getName() in stage_fallback))]
         for inst in free:
             master = inst.getMaster().getName()
+            if REACH.get(master, 0.0) < need:
+                continue
             if master in BUFFERS and (best is None or gap + BUFFERS[master][2] < best[0]):
                 best = (gap + BUFFERS[master][2], [inst])
         inverters = sorted((INVERTERS[inst.getMaster().getName()][2], inst.getName(), inst) for inst in free
                            if inst.getMaster().getName() in INVERTERS)
         if len(inverters) >= 2:
-            score = gap + 40 + inverters[0][0] + inverters[1][0]
-            if best is None or score < best[0]:
-                best = (score, [inverters[0][2], inverters[1][2]])
+            second = max(inverters, key=lambda item: (REACH[item[2].getMaster().getName()], -item[0], item[1]))
+            first = [item for item in inverters if item is not second][0]
+            score = gap + 40 + first[0] + second[0]
+            if REACH[second[2].getMaster().getName()] >= need and (best is None or score < best[0]):
+                best = (score, [first[2], second[2]])
     return best[1] if best else None
 
 
@@ -670,7 +681,13 @@ def branch(iterm, candidates):
         if stage is None:
             return net
     else:
-        stage = find_stage(spot, branch_buffer_reach)
+        need = distance(spot, position)
+        stage = find_stage(spot, branch_buffer_reach, need=need)
+        if stage is None:
+            stage = find_stage(spot, branch_buffer_reach, fallback=True, need=need)
+            if stage is not None:
+                log("%s: only covered spares near %s, %s taken and the nets over its output released"
+                    % (role, net.getName(), " and ".join(inst.getName() for inst in stage)))
         if stage is None:
             log("%s: no spare buffer near %s for the %.0f um branch" % (role, net.getName(), distance(spot, position)))
             return net
