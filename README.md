@@ -230,8 +230,9 @@ about 25 minutes, outside CI), `make flow-place`, `make flow-timing`,
 `make xcheck`, `make scan-shift`, `make utilization`, `make spare-cells`,
 `make picture`, and after `make signoff`: `make eco-correlation` (the ECO's
 report on sign-off's parasitics of rev B, against sign-off's figures),
-`make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models of both
-revisions, in `build/handoff/reva` and `build/handoff/revb`), `make -j4
+`make handoff` (GDS, LEF, netlist, SPEF, SDC and timing models of each
+revision and stepping, in `build/handoff/reva`, `revb`, `a1` and `b1`; one
+of them with `make handoff-a1` and so on), `make -j4
 model-compare` (the timing models against the flat design, after `make
 handoff`), `make handoff-figures HANDOFF_RUN=NAME` (the timing models' tables
 in `doc/model_figures.rst`) and `make decks` (the main and extra DRC decks on
