@@ -435,11 +435,10 @@ Masks changed                      Metal1, Via1, Metal2, Via2,         the same 
                                    Metal3, Via3, Metal4, Via4, Metal5
 Masks unchanged                    every base layer, TopVia1,          the same
                                    TopMetal1, TopVia2, TopMetal2
-Spares used                        52 of 2,002, in 12 clusters         the same 52 spares
+Spares used                        55 of 2,002, in 12 clusters         the same 55 spares
 Scan chain 3                       1,675 flops (1,670 in rev A)        1,675 flops
 Other scan chains                  as in rev A                         as in rev B
-Sign-off                           ``signoff-a1-1``                    ``signoff-b1-1``, open on one
-                                                                       transition (see below)
+Sign-off                           ``signoff-9``, SIGNOFF PASS         ``signoff-9``, SIGNOFF PASS
 =================================  ==================================  ==================================
 
 The five added registers all join scan chain 3, so a tester program for the
@@ -451,7 +450,7 @@ The register change is visible to software only through bit 2 of
 ``IRQ_STATUS`` and ``IRQ_ENABLE``. Timing at the ports, the clocks and the
 resets are those of the base revision, and the patch logic has at least
 4.3 ns of setup slack and 0.21 ns of hold slack at the fast corner
-(``runs/26_metal_fix.rst``). Rev B1 misses its 0.75 ns transition limit by
-16 ps on one internal net of the register file (0.766 ns), which is listed as
-open. Use each stepping's own GDS, netlist and parasitics. The hand-off views
+(``runs/26_metal_fix.rst``). Rev B1's worst transition is 0.720 ns against
+its 0.75 ns limit, and rev A1's 1.096 ns against 1.2 ns. Use each stepping's
+own GDS, netlist and parasitics. The hand-off views
 of the steppings have not been built yet.

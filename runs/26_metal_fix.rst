@@ -163,13 +163,18 @@ read mux and decodes are, and only two clusters (``spare_032`` and
 ``spare_087``) lie within 60 um of them. Their 22 cells cannot hold the
 register file's share of the logic together with the buffers that branches
 of its weak base nets need, so rev B1's transition limit binds there.
+Patch-11 and patch-12 let a branch that finds no clear spare in reach take a
+covered one for its buffer stage, as the used spares' outputs are already
+released, and hold each stage's last cell to the reach of the branch that it
+drives. Three free spares of ``spare_032`` that sat under other nets' Metal2
+then buffer the two long branches from the register file's weak drivers.
 
 Results
 -------
 
-The kept patch is patch-7, built by ``make stepping-a1 stepping-b1`` in this
-checkout and signed off in runs ``signoff-a1-1`` and ``signoff-b1-1``. Both
-steppings use the same 52 spares in 12 clusters:
+The kept patch is patch-12, built by ``make stepping-a1 stepping-b1`` at
+commit de007d0 in this checkout; the figures below come from that build.
+Both steppings use the same 55 spares in 12 clusters:
 
 ==================  =====  ==========================================
 Master              Used   Role
@@ -178,17 +183,17 @@ Master              Used   Role
 ``sg13g2_mux2_1``   5      their scan muxes
 ``sg13g2_nand2_1``  6      patch logic
 ``sg13g2_nor2_1``   8      patch logic
-``sg13g2_inv_1``    7      patch logic
+``sg13g2_inv_1``    8      patch logic (7), second inverter of a branch stage
 ``sg13g2_a21oi_1``  6      patch logic
-``sg13g2_o21ai_1``  4      patch logic
+``sg13g2_o21ai_1``  5      patch logic (4), first inverter of a branch stage
 ``sg13g2_xor2_1``   1      buffer of a branch, its other input tied low
 ``sg13g2_buf_4``    8      buffers of long nets and branches
-``sg13g2_buf_1``    2      buffers of branches
+``sg13g2_buf_1``    3      buffers of branches
 ==================  =====  ==========================================
 
-The patch adds 52 nets. With the base nets that gain or lose a pin and the
-nets released from the used spares' outputs (26 in rev A1, 27 in rev B1), 147
-nets are routed again in rev A1 and 148 in rev B1. The sign-off's frozen check
+The patch adds 55 nets. With the base nets that gain or lose a pin and the
+nets released from the used spares' outputs (29 in rev A1, 30 in rev B1), 153
+nets are routed again in rev A1 and 154 in rev B1. The sign-off's frozen check
 counts the nets whose wiring changed (``patch_nets_rerouted`` in
 ``runs/signoff.csv``). Seven pins of base
 cells move: the data pins of ``irq`` and ``read_data[2]`` and the scan inputs
@@ -220,7 +225,7 @@ The masks that changed, from the GDS comparison of ``make stepping-a1``
 (``build/a1/reports/masks.rpt``), are Metal1, Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5. Active, poly, contacts, wells, TopVia1,
 TopMetal1, TopVia2 and TopMetal2 are unchanged, and every difference lies
-within (1463, 0) to (2026, 1418) um. Rev B1 changes the same nine masks.
+within (1412, 0) to (2110, 1419) um. Rev B1 changes the same nine masks.
 
 Timing on each database's own extraction (``eco/stepping/report.tcl``,
 functional mode):
@@ -231,35 +236,56 @@ Figure                                  Rev A            Rev A1           Rev B 
 Setup WNS, slow corner                  +1.942 ns        +1.942 ns        +1.942 ns        +1.942 ns
 Hold WNS, slow corner                   +0.117 ns        +0.117 ns        +0.096 ns        +0.096 ns
 Hold WNS, fast corner                   +0.030 ns        +0.030 ns        +0.022 ns        +0.022 ns
-Setup through the patch, slow                            +4.371 ns                         +4.348 ns
+Setup through the patch, slow                            +4.378 ns                         +4.353 ns
 Hold through the patch, fast                             +0.238 ns                         +0.217 ns
-Worst transition, slow corner           1.073 ns         1.096 ns         0.675 ns         0.766 ns
+Worst transition, slow corner           1.073 ns         1.096 ns         0.675 ns         0.720 ns
+Worst transition at a patch pin                          0.771 ns                          0.720 ns
 Transition limit                        1.2 ns           1.2 ns           0.75 ns          0.75 ns
 ======================================  ===============  ===============  ===============  ===============
 
 Rev A1's worst transition is a base net released from a used spare's output
-and routed again (``place33621/A``). Rev B1 misses its limit on one base net,
-``_097664_``, whose driver in the register file's write decode now has a
-217 um branch to ``spare_040_nor2_1_3``: 0.766 ns on three pins against
-0.75 ns. The item stands in ``signoff/pending``.
+and routed again (``place33621/A``). Rev B1's worst is 0.720 ns at
+``_237153_/B``, on base net ``_042252_``, a NAND2's output that now also
+feeds two patch gates, 30 ps inside its 0.75 ns limit. ``_097664_``'s branch, 0.766 ns
+in patch-7, now starts at ``spare_032_buf_1_8``.
 
 Sign-off
 --------
 
-``signoff-a1-1`` gave SIGNOFF PASS for ``ife_a1`` (30 checks passed), with
-frozen, equiv, rtl, gate simulation, DRC and LVS among them, and every project
-check passed, the patch guard included (``runs/patch_guard_a1.rpt``,
-``runs/spare_cells_a1.rpt``). ``signoff-b1-1`` gave SIGNOFF OPEN for
-``ife_b1``: 29 checks passed and only ``electrical`` is open, on the pending
-row of the transition above. Its project checks all passed
-(``runs/patch_guard_b1.rpt``, ``runs/spare_cells_b1.rpt``). The patch records
-are in ``runs/patch_a1.rpt`` and ``runs/patch_b1.rpt``.
+Runs ``signoff-a1-1`` and ``signoff-b1-1`` judged patch-7: ``ife_a1``
+SIGNOFF PASS (30 checks passed) and ``ife_b1`` SIGNOFF OPEN (29 passed,
+``electrical`` open on 3 pins at 0.766 ns against 0.75 ns).
+
+The kept patch-12 was signed off in run ``signoff-9``: one
+``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit de007d0,
+which built rev A, rev B, rev A1 and rev B1 and signed off the four levels one
+after the other in 242 minutes on eight threads, with exit 0. The steppings'
+DEF and netlists came out equal to those of this checkout's build. The
+machine's peak memory in use was 47.2 GB, with two full-deck runs beside it
+(below).
 
 .. code-block:: none
 
+   SIGNOFF PASS ife: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS ife_revb: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS ife_a1: 30 passed; not applicable: rebuilt, levels, faults, record
-   slew/func/slow_1p08V_125C fail 3 pins over; worst spare_040_nor2_1_3/A 0.7662 ns (at most 0.75)
-   SIGNOFF OPEN ife_b1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS ife_b1: 30 passed; not applicable: rebuilt, levels, faults, record
+   ife_a1 slew/func/slow_1p08V_125C: 0 pins over; worst place33621/A 1.096 ns (at most 1.2)
+   ife_b1 slew/func/slow_1p08V_125C: 0 pins over; worst _237153_/B 0.7205 ns (at most 0.75)
+   ife_b1 hold/func/slow_1p08V_125C 0.096117 ns; hold/func/fast_1p32V_m40C 0.022417 ns
+   ife_a1, ife_b1: cells_added 0, cells_moved 0, cells_resized 0 (at most 0)
+
+The frozen check held base layers, ports, pins, pin order, outline and
+TopVia1, TopMetal1, TopVia2 and TopMetal2 with 0 changes on both steppings,
+and counted 150 nets with changed wiring in rev A1 and 151 in rev B1
+(``patch_nets_rerouted``), against 153 and 154 nets that the patch route took
+up; the three nets between the two counts were not traced one by one. Every project check passed on the four
+levels: four-state simulation, scan shift (chain 3 with 1,675 flops, 5 with
+a scan mux, on both steppings), utilization, clock report, hold share (rev B1:
+106 hold cells, 0.09% of the standard cell area), spare cells
+(``runs/spare_cells_a1.rpt``, ``runs/spare_cells_b1.rpt``) and the patch
+guard (``runs/patch_guard_a1.rpt``, ``runs/patch_guard_b1.rpt``). The patch
+records are in ``runs/patch_a1.rpt`` and ``runs/patch_b1.rpt``.
 
 A first sign-off of rev A1 failed ``frozen`` on the outline and the project's
 utilization check: a database read back from a DEF takes its core area from
@@ -270,16 +296,28 @@ now restores both from the base, and the second run passed.
 What failed or went unchecked
 -----------------------------
 
-- Rev B1's transition limit, as above. Patch-9 and patch-10 show that moving
-  cells around the register file only moves the shortage of spares there from
-  one net to another. The register file's share of the patch must shrink,
-  since it rebuilds the read mux of bit 2 and the interrupt term from their
-  inputs, or the choice of spares must place gates and buffers together with
-  each net's drive in view, in one pass.
-- The full ``make signoff`` of the four levels from one clean checkout and
-  ``make release`` have not run. ``make decks-ife_a1`` ran the main deck and
-  all six extra decks on rev A1's GDS (SHA-256 5e967288...0329, the file that
-  ``signoff-a1-1`` judged) in run ``decks-4``: 0 markers in every deck, 125
-  minutes, ``drc`` PASS. The decks have not run on rev B1's GDS.
+- Rev B1 meets its 0.75 ns transition limit by 29.5 ps (0.7205 ns on
+  ``_237153_/B``). Two branches of base nets from weak drivers stay without
+  a buffer, since no free spare lies within reach of them: ``_042268_``
+  (183 um, a NOR2) and ``_043200_`` (171 um, a NAND2). Rev A1's 1.2 ns limit
+  leaves 104 ps (1.096 ns on ``place33621/A``, a released base net).
+- A covered spare now serves as a branch buffer, and the nets over its output
+  are routed again. Patch-12 took three of them, all in ``spare_032``, and
+  the route had 0 DRC markers, but an earlier trial that used covered spares
+  for every purpose left 2 markers in rev A1 (patch flow development, not
+  recorded as a trial), so the fallback stays limited to buffer stages.
+- Full DRC decks on patch-12: run ``decks-5`` ran the main deck and all six
+  extra decks on this checkout's rev B1 GDS (SHA-256 dc8869fb...eec0) with
+  0 markers in every deck, 131 minutes, ``drc`` PASS. That file equals the
+  rev B1 GDS of ``signoff-9`` (SHA-256 4fb80e5c...c543) but for its header
+  dates (the GDS digest of ``eco/stepping/compare_start.py``, 5ea934af...8c67,
+  is the same for both), but it is not the same file. In the clean checkout
+  of ``signoff-9``, ``decks-6`` on rev A1's GDS (SHA-256 df4542a5...5e31) and
+  ``decks-7`` on rev B1's ran beside the sign-off with their processes marked
+  to be the first that the kernel ends when memory runs out; it ended several
+  of their deck processes, so ``decks-6`` failed after 74 minutes and
+  ``decks-7`` was stopped. ``decks-4`` (0 markers) judged patch-7's rev A1
+  GDS, not patch-12's.
 - Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4
-  and Metal5 alone (rev A1 adds 6 Metal5 and 4 Via4 shapes). It was not tried.
+  and Metal5 alone (15 Metal5 and 8 Via4 polygons differ in rev A1). It was not
+  tried.

@@ -63,3 +63,10 @@ patch-10,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440
 decks-4,ce2a51a,full DRC decks on rev A1's GDS (release 1.2),,,,,0,,make decks-ife_a1 on the GDS that signoff-a1-1 judged (SHA-256 5e967288...0329): main deck and all six extra decks 0 markers; 125 min; drc PASS
 patch-11,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-7 with covered spares allowed as branch buffer stages when no clear one is in reach (nets over their outputs released): _097664_ buffered by spare_032_buf_1_8; but net32497's branch got spare_032_inv_1_0 then spare_032_o21ai_1_5 as the driving inverter: rev A1 1.161 ns and rev B1 1.135 ns at spare_033_nand2_1_2/A; not kept
 patch-12,uncommitted,patch route and timing (both),1.942,0.000,0.022,0,0,1685440,as patch-11 with each branch stage's last cell reaching its branch (inverter pairs ordered by reach): 0 DRC markers and DEF comparison PASS on both; rev A1 worst 1.096 ns (patch pins 0.771 ns); rev B1 worst 0.720 ns at _237153_/B against 0.75 ns; kept
+signoff-9,de007d0,sign-off (release 1.2: rev A),1.942,0.000,0.030,0,0,1685440,clean checkout of de007d0; make signoff SIGNOFF_ARGS=--record over four levels in 242 min on eight threads, exit 0, peak memory in use 47.2 GB with deck runs beside it; ife SIGNOFF PASS (29 passed) and every project check passed
+signoff-9-revb,de007d0,rev B ECO and sign-off (release 1.2),1.942,0.000,0.022,0,0,1687514,same make signoff; ife_revb SIGNOFF PASS (30 passed) and every project check passed; eco-correlation PASS
+signoff-9-a1,de007d0,rev A1 patch and sign-off (release 1.2),1.942,0.000,0.030,0,0,1685440,same make signoff; stepping-start PASS; patch-12 rebuilt (DEF and netlist equal to this checkout's build); ife_a1 SIGNOFF PASS (30 passed); worst transition 1.096 ns (limit 1.2); frozen 0 changes; 150 nets with changed wiring; every project check passed incl. patch guard; chain 3 1675 flops
+signoff-9-b1,de007d0,rev B1 patch and sign-off (release 1.2),1.942,0.000,0.022,0,0,1687514,same make signoff; ife_b1 SIGNOFF PASS (30 passed); worst transition 0.7205 ns at _237153_/B (limit 0.75); hold +0.096/+0.022 ns; frozen 0 changes; 151 nets with changed wiring; 106 hold cells 0.09%; every project check passed incl. patch guard
+decks-5,de007d0,full DRC decks on rev B1's GDS (patch-12),,,,,0,,make decks-ife_b1 on this checkout's rev B1 GDS (SHA-256 dc8869fb...eec0; equal to signoff-9's rev B1 GDS but for header dates): main deck and all six extra decks 0 markers; 131 min; drc PASS
+decks-6,de007d0,full DRC decks on signoff-9's rev A1 GDS,,,,,,,make decks-ife_a1 in signoff-9's checkout (GDS SHA-256 df4542a5...5e31) beside the sign-off and decks-7 with its processes marked first for the kernel's out-of-memory kill: deck processes were ended; drc FAIL after 74 min; not a result on the layout
+decks-7,de007d0,full DRC decks on signoff-9's rev B1 GDS,,,,,,,make decks-ife_b1 in signoff-9's checkout (GDS SHA-256 4fb80e5c...c543) beside the sign-off: extra decks ended by the kernel for memory; stopped after 45 min; not a result on the layout

@@ -27,13 +27,13 @@ ife_a1,exceptions,6
 ife_a1,hold_slack_ns,0.030094
 ife_a1,latency_margin_cycles,20142
 ife_a1,max_delays_ns,5
-ife_a1,patch_nets_rerouted,144
+ife_a1,patch_nets_rerouted,150
 ife_a1,period_ns,11.764
-ife_a1,power_mw,141.811
+ife_a1,power_mw,141.81
 ife_a1,setup_slack_ns,1.94238
 ife_a1,synth_cells,136366
 ife_a1,timed_endpoints,57712
-ife_a1,wire_length_um,5.05578e+06
+ife_a1,wire_length_um,5.05593e+06
 ife_b1,bench_latency_cycles,6778
 ife_b1,bench_line_cycles,1344
 ife_b1,bench_pixels_per_clock,1
@@ -45,13 +45,13 @@ ife_b1,exceptions,6
 ife_b1,hold_slack_ns,0.022417
 ife_b1,latency_margin_cycles,20142
 ife_b1,max_delays_ns,5
-ife_b1,patch_nets_rerouted,145
+ife_b1,patch_nets_rerouted,151
 ife_b1,period_ns,11.764
-ife_b1,power_mw,141.836
+ife_b1,power_mw,141.835
 ife_b1,setup_slack_ns,1.94231
 ife_b1,synth_cells,136366
 ife_b1,timed_endpoints,57712
-ife_b1,wire_length_um,5.05711e+06
+ife_b1,wire_length_um,5.05725e+06
 ife_revb,added_share,0.00097351
 ife_revb,bench_latency_cycles,6778
 ife_revb,bench_line_cycles,1344

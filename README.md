@@ -23,31 +23,36 @@ the nets routed again (red).
 ## Release 1.2
 
 Release 1.2 adds the steppings rev A1 (`ife_a1`) and rev B1 (`ife_b1`), made
-in metal alone from rev A's and rev B's routed databases of release 1.1. **It
-is not released yet.** In this checkout `make` rebuilt rev A and rev B, which
-are release 1.1's (DEF and final netlists byte for byte, the synthesized
-netlist but for its source paths and the GDS but for its header dates), and
-the patch flow built both steppings from them:
+in metal alone from rev A's and rev B's routed databases of release 1.1. Its
+figures come from commit de007d0 and run `signoff-9`: one
+`make signoff SIGNOFF_ARGS=--record` in a clean checkout of de007d0, which
+rebuilt rev A and rev B (their DEF and netlists equal to release 1.1's),
+built both steppings from them and signed off the four levels one after the
+other in 242 minutes on eight threads, with exit 0 (peak memory in use
+47.2 GB, with two deck runs beside it):
 
-- `ife_a1`: **SIGNOFF PASS** in run `signoff-a1-1` (30 checks passed;
-  rebuilt, levels, faults and record not applicable), and every project check
-  passed: four-state simulation, scan shift, utilization, clock report, hold
-  share, spare cells and the patch guard. The run took 30 minutes.
-- `ife_b1`: **SIGNOFF OPEN** in run `signoff-b1-1` (29 checks passed, 31
-  minutes), and every project check passed. The one open item: rev B1 misses
-  its 0.75 ns transition limit by 16 ps on one net of the register file
-  (0.766 ns on three pins), which stands in `signoff/pending`. Rev B1 is
-  therefore not signed off.
-- Full DRC decks: the main deck and all six extra decks found 0 markers on
-  rev A1's GDS in run `decks-4` (125 minutes). They have not run on rev B1's.
-- Not run: one `make signoff` of the four levels from a clean checkout,
-  `make release` on the four levels and the hand-off views of the steppings.
+- `ife`: **SIGNOFF PASS** (29 checks passed).
+- `ife_revb`: **SIGNOFF PASS** (30 checks passed).
+- `ife_a1`: **SIGNOFF PASS** (30 checks passed; rebuilt, levels, faults and
+  record not applicable).
+- `ife_b1`: **SIGNOFF PASS** (30 checks passed). Its worst transition is
+  0.7205 ns against the 0.75 ns limit, and its hold slack +0.096 ns (slow)
+  and +0.022 ns (fast), as rev B's.
+- Every project check passed on all four levels: four-state simulation, scan
+  shift, utilization, clock report, hold share, spare cells and, on the
+  steppings, the patch guard.
 
-The figures of the steppings come from commit ce2a51a and the runs
-above; `runs/26_metal_fix.rst` has the record. The patch uses 52 spares in 12
-clusters for 31 logic gates, the five added registers with their scan muxes,
-and 11 buffer stages, routes 147 nets again (148 in rev B1) and changes the
-masks Metal1 to Metal5 and Via1 to Via4.
+The patch uses 55 spares in 12 clusters: 31 logic gates, the five added
+registers with their scan muxes, and 14 cells in 13 buffer stages. It routes
+153 nets again in rev A1 and 154 in rev B1 (55 new) and changes the masks
+Metal1 to Metal5 and Via1 to Via4. `runs/26_metal_fix.rst` has the record,
+with the trials patch-1 to patch-12.
+
+Still open for release 1.2: `make release` on the four levels and the full
+DRC decks on the GDS files of `signoff-9` (see Closed and open). The decks
+found 0 markers in every deck on a rev B1 GDS that equals `signoff-9`'s but
+for its header dates (`decks-5`). The hand-off views of the steppings
+(`make handoff-a1`, `make handoff-b1`) have not been built.
 
 ## Release 1.1
 
@@ -112,9 +117,9 @@ on its own database, except the full DRC decks, which ran on the GDS files of
 
 Rev A1 and rev B1 keep every target of their revision that the table above
 gives, since their cells, macros, pins and power grid are those of rev A and
-rev B. The figures below are those that the change can move, from runs
-`signoff-a1-1` and `signoff-b1-1` and the stepping reports of the same
-databases (`runs/26_metal_fix.rst`).
+rev B. The figures below are those that the change can move, from run
+`signoff-9` at commit de007d0 and the stepping reports of the same databases
+(`runs/26_metal_fix.rst`).
 
 | Target | Required | Rev A1 | Rev B1 |
 | --- | --- | --- | --- |
@@ -122,15 +127,15 @@ databases (`runs/26_metal_fix.rst`).
 | Equivalence | routed netlist to the patched RTL's synthesized netlist and to the patched RTL | proved (`equiv`, `rtl`) | proved |
 | Metal only | no cell added, removed, moved or resized; base layers, ports, pins, pin order and outline of the revision | 0 cells changed; frozen PASS; patch guard PASS | same |
 | Masks changed | as few as the patch needs | Metal1 to Metal5, Via1 to Via4 (9) | the same 9 |
-| Spares used | as few as the patch needs | 52 of 2,002 in 12 clusters | the same 52 |
-| Nets routed again | the patch nets alone | 147 (52 new) | 148 (52 new) |
+| Spares used | as few as the patch needs | 55 of 2,002 in 12 clusters | the same 55 |
+| Nets routed again | the patch nets alone | 153 (55 new); sign-off counts 150 with changed wiring | 154 (55 new); sign-off counts 151 |
 | Setup, slow corner | WNS >= 0 | +1.942 ns | +1.942 ns |
 | Hold, slow and fast | >= 0 | +0.117 ns, +0.030 ns | +0.096 ns, +0.022 ns |
-| Maximum transition | 1.2 ns (A1), 0.75 ns (B1) | 1.096 ns | **0.766 ns, 16 ps over on one net (open)** |
+| Maximum transition | 1.2 ns (A1), 0.75 ns (B1) | 1.096 ns | 0.7205 ns |
 | Scan | every flop on a chain | chain 3 holds 1,675 flops, the others as before; shift simulation passes | same |
-| Hold cells | under 8% of the cell area (B1) | 0.44% | 105 cells counted, 0.09% |
+| Hold cells | under 8% of the cell area (B1) | 0.44% | 106 cells counted, 0.09% |
 | DRC, LVS | clean | clean in sign-off (main and well decks) | clean in sign-off (main and well decks) |
-| Extra DRC decks | clean | main and all six extra decks 0 markers (`decks-4`) | not run |
+| Extra DRC decks | clean | not run to the end on this GDS: `decks-6` ended by the kernel for memory; `decks-4` (0 markers) judged patch-7's GDS | main and all six extra decks 0 markers on a GDS equal but for header dates (`decks-5`) |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.74% of lines, 99.01% of branches; 29 of 30 and 20 of 20 | same RTL |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -141,8 +146,9 @@ and the release run in `runs/25_release.rst`.
 
 ## Closed and open
 
-Closed: the steppings' specification, patches and patch flow (release 1.2,
-with rev A1 signed off in `signoff-a1-1`), the ECO's guard on the spare cells
+Closed: the steppings' specification, patches and patch flow, and the
+sign-off of all four levels from one clean checkout (release 1.2, `signoff-9`
+at de007d0), the ECO's guard on the spare cells
 and the new patch guard, each seen to fail on a bad input
 (`make eco-spare-guard-fault`, `make patch-guard-fault`), the specification
 and reference model, the RTL at full size (ten
@@ -186,16 +192,16 @@ Open, and listed as weaknesses:
   parasitics and sign-off figures of the two runs are the same, and their GDS
   files differ only in header dates, so the SHA-256 in the DRC record is that
   of the hand-off's GDS but not that of `signoff-8`'s.
-- Rev B1 misses its 0.75 ns transition limit by 16 ps (0.766 ns) on one base
-  net of the register file, whose 217 um branch to a spare gate starts at a
-  weak driver. The two clusters beside the register file have no spare left
-  for a buffer there, and five placements of the patch gave 0.766 to
-  1.053 ns and two trials by hand did no better (`runs/26_metal_fix.rst`).
-  The register file's share of the patch must shrink, or the choice of spares
-  must weigh each net's drive together with the buffers it needs.
-- Release 1.2 has not had its release run: one `make signoff` of the four
-  levels from a clean checkout, `make release`, the hand-off views of the
-  steppings and the full DRC decks on rev B1's GDS are still to run.
+- Rev B1 meets its 0.75 ns transition limit by 29.5 ps (0.7205 ns), and two
+  branches of base nets from weak drivers (183 um and 171 um) have no
+  buffer, since no free spare lies within reach (`runs/26_metal_fix.rst`).
+- Release 1.2 has not had `make release` on its four levels, and the full
+  DRC decks have not run to their end on `signoff-9`'s own GDS files: beside
+  the sign-off, the kernel ended deck processes for memory (`decks-6`,
+  `decks-7`). The decks found 0 markers on a rev B1 GDS equal to
+  `signoff-9`'s but for header dates (`decks-5`), and on patch-7's rev A1
+  (`decks-4`), not on patch-12's. The hand-off views of the steppings have
+  not been built.
 - The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
   route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
 - The patch flow proves every cut and the mapped patch, but finds the changed
@@ -263,11 +269,12 @@ LVS together. It writes the run's time and peak memory to
 `make release` then applies `signoff run --release` to the four levels, one
 after the other, with an output folder each (`build/signoff/ife_release` and
 so on). `signoff` refuses `--release` together with `--record`, so the two
-cannot be one run. In `signoff-8`, the two levels of release 1.1 took 158
-minutes on eight threads and `make release` 53 minutes, outside CI. In this
-checkout each stepping's sign-off with its project checks took about 29
-minutes (`signoff-a1-1`). Run `make handoff` and `make decks` afterwards for
-the deliverables.
+cannot be one run. In `signoff-9`, the four levels of release 1.2 took 242
+minutes on eight threads, outside CI (release 1.1's two levels took 158 in
+`signoff-8`, and its `make release` 53). Run `make handoff` and `make decks`
+afterwards for the deliverables, with nothing else beside `make decks`: two
+deck runs beside a sign-off at DRC took the machine past its 47 GB, and the
+kernel ended deck processes (`decks-6`).
 
 ### Tools
 
