@@ -452,5 +452,7 @@ resets are those of the base revision, and the patch logic has at least
 4.3 ns of setup slack and 0.21 ns of hold slack at the fast corner
 (``runs/26_metal_fix.rst``). Rev B1's worst transition is 0.720 ns against
 its 0.75 ns limit, and rev A1's 1.096 ns against 1.2 ns. Use each stepping's
-own GDS, netlist and parasitics. The hand-off views
-of the steppings have not been built yet.
+own GDS, netlist and parasitics: ``make handoff-a1`` and ``make handoff-b1``
+write them to ``build/handoff/a1`` and ``build/handoff/b1`` after
+``make signoff``, with timing models written one mode and corner to a
+session, as for rev A and rev B.

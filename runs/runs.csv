@@ -70,3 +70,5 @@ signoff-9-b1,de007d0,rev B1 patch and sign-off (release 1.2),1.942,0.000,0.022,0
 decks-5,de007d0,full DRC decks on rev B1's GDS (patch-12),,,,,0,,make decks-ife_b1 on this checkout's rev B1 GDS (SHA-256 dc8869fb...eec0; equal to signoff-9's rev B1 GDS but for header dates): main deck and all six extra decks 0 markers; 131 min; drc PASS
 decks-6,de007d0,full DRC decks on signoff-9's rev A1 GDS,,,,,,,make decks-ife_a1 in signoff-9's checkout (GDS SHA-256 df4542a5...5e31) beside the sign-off and decks-7 with its processes marked first for the kernel's out-of-memory kill: deck processes were ended; drc FAIL after 74 min; not a result on the layout
 decks-7,de007d0,full DRC decks on signoff-9's rev B1 GDS,,,,,,,make decks-ife_b1 in signoff-9's checkout (GDS SHA-256 4fb80e5c...c543) beside the sign-off: extra decks ended by the kernel for memory; stopped after 45 min; not a result on the layout
+handoff-9,de007d0,hand-off views of rev A1 and rev B1,,,,,,,make handoff-a1 handoff-b1 in signoff-9's checkout on its databases and parasitics (stepping variables of flow/handoff.mk at 156829a given on the command line): views written; LEF read back PASS on both; GDS SHA-256 df4542a5...5e31 (A1) and 4fb80e5c...c543 (B1)
+model-3,de007d0,timing models read back (signoff-9 stepping views),,,,,,,make -j2 model-compare over the eight a1 and b1 cases in signoff-9's checkout: PASS; 8 cases within 2 ps without drivers; reset inputs not compared in func as for rev A and rev B

@@ -51,8 +51,11 @@ with the trials patch-1 to patch-12.
 Still open for release 1.2: `make release` on the four levels and the full
 DRC decks on the GDS files of `signoff-9` (see Closed and open). The decks
 found 0 markers in every deck on a rev B1 GDS that equals `signoff-9`'s but
-for its header dates (`decks-5`). The hand-off views of the steppings
-(`make handoff-a1`, `make handoff-b1`) have not been built.
+for its header dates (`decks-5`). The hand-off views of the steppings were
+built from `signoff-9`'s databases in its checkout (`handoff-9`; the stepping
+targets of `flow/handoff.mk` came after de007d0 and were given on the command
+line), and `make model-compare` read their timing models back against the
+flat design: 8 cases within 2 ps (`model-3`).
 
 ## Release 1.1
 
@@ -200,8 +203,7 @@ Open, and listed as weaknesses:
   the sign-off, the kernel ended deck processes for memory (`decks-6`,
   `decks-7`). The decks found 0 markers on a rev B1 GDS equal to
   `signoff-9`'s but for header dates (`decks-5`), and on patch-7's rev A1
-  (`decks-4`), not on patch-12's. The hand-off views of the steppings have
-  not been built.
+  (`decks-4`), not on patch-12's.
 - The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
   route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
 - The patch flow proves every cut and the mapped patch, but finds the changed
