@@ -275,6 +275,11 @@ machine's peak memory in use was 47.2 GB, with two full-deck runs beside it
    ife_b1 hold/func/slow_1p08V_125C 0.096117 ns; hold/func/fast_1p32V_m40C 0.022417 ns
    ife_a1, ife_b1: cells_added 0, cells_moved 0, cells_resized 0 (at most 0)
 
+``make release`` in the same checkout applied the release bars to the four
+levels in run ``release-9`` (108 minutes, exit 0): ``ife`` SIGNOFF PASS with
+30 checks passed, ``ife_revb``, ``ife_a1`` and ``ife_b1`` SIGNOFF PASS with 31
+each.
+
 The frozen check held base layers, ports, pins, pin order, outline and
 TopVia1, TopMetal1, TopVia2 and TopMetal2 with 0 changes on both steppings,
 and counted 150 nets with changed wiring in rev A1 and 151 in rev B1

@@ -48,8 +48,11 @@ registers with their scan muxes, and 14 cells in 13 buffer stages. It routes
 Metal1 to Metal5 and Via1 to Via4. `runs/26_metal_fix.rst` has the record,
 with the trials patch-1 to patch-12.
 
-Still open for release 1.2: `make release` on the four levels and the full
-DRC decks on the GDS files of `signoff-9` (see Closed and open). The decks
+`make release` in the same checkout then applied the release bars to the four
+levels one after the other (`release-9`, 108 minutes, exit 0): `ife` SIGNOFF
+PASS (30 passed), `ife_revb`, `ife_a1` and `ife_b1` SIGNOFF PASS (31 passed
+each). Still open for release 1.2: the full DRC decks on the GDS files of
+`signoff-9` themselves (see Closed and open). The decks
 found 0 markers in every deck on a rev B1 GDS that equals `signoff-9`'s but
 for its header dates (`decks-5`). The hand-off views of the steppings were
 built from `signoff-9`'s databases in its checkout (`handoff-9`; the stepping
@@ -198,8 +201,8 @@ Open, and listed as weaknesses:
 - Rev B1 meets its 0.75 ns transition limit by 29.5 ps (0.7205 ns), and two
   branches of base nets from weak drivers (183 um and 171 um) have no
   buffer, since no free spare lies within reach (`runs/26_metal_fix.rst`).
-- Release 1.2 has not had `make release` on its four levels, and the full
-  DRC decks have not run to their end on `signoff-9`'s own GDS files: beside
+- The full DRC decks of release 1.2 have not run to their end on
+  `signoff-9`'s own GDS files: beside
   the sign-off, the kernel ended deck processes for memory (`decks-6`,
   `decks-7`). The decks found 0 markers on a rev B1 GDS equal to
   `signoff-9`'s but for header dates (`decks-5`), and on patch-7's rev A1
