@@ -23,8 +23,9 @@ the nets routed again (red).
 ## Release 1.2
 
 Release 1.2 adds the steppings rev A1 (`ife_a1`) and rev B1 (`ife_b1`), made
-in metal alone from rev A's and rev B's routed databases of release 1.1. Its
-figures come from commit de007d0 and run `signoff-9`: one
+in metal alone from rev A's and rev B's routed databases of release 1.1.
+**Release 1.2 is commit de007d0, and all four levels are signed off.** Its
+figures come from run `signoff-9`: one
 `make signoff SIGNOFF_ARGS=--record` in a clean checkout of de007d0, which
 rebuilt rev A and rev B (their DEF and netlists equal to release 1.1's),
 built both steppings from them and signed off the four levels one after the
