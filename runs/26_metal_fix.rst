@@ -321,8 +321,11 @@ What failed or went unchecked
   ``decks-7`` on rev B1's ran beside the sign-off with their processes marked
   to be the first that the kernel ends when memory runs out; it ended several
   of their deck processes, so ``decks-6`` failed after 74 minutes and
-  ``decks-7`` was stopped. ``decks-4`` (0 markers) judged patch-7's rev A1
-  GDS, not patch-12's.
+  ``decks-7`` was stopped. ``decks-8`` then ran the main deck and all six
+  extra decks on ``signoff-9``'s rev A1 GDS (SHA-256 df4542a5...5e31), beside
+  ``make release`` with its processes again marked first for the kernel:
+  0 markers in every deck, 138 minutes, ``drc`` PASS. The decks have not run
+  on ``signoff-9``'s own rev B1 file.
 - Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4
   and Metal5 alone (15 Metal5 and 8 Via4 polygons differ in rev A1). It was not
   tried.

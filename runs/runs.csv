@@ -73,3 +73,4 @@ decks-7,de007d0,full DRC decks on signoff-9's rev B1 GDS,,,,,,,make decks-ife_b1
 handoff-9,de007d0,hand-off views of rev A1 and rev B1,,,,,,,make handoff-a1 handoff-b1 in signoff-9's checkout on its databases and parasitics (stepping variables of flow/handoff.mk at 156829a given on the command line): views written; LEF read back PASS on both; GDS SHA-256 df4542a5...5e31 (A1) and 4fb80e5c...c543 (B1)
 model-3,de007d0,timing models read back (signoff-9 stepping views),,,,,,,make -j2 model-compare over the eight a1 and b1 cases in signoff-9's checkout: PASS; 8 cases within 2 ps without drivers; reset inputs not compared in func as for rev A and rev B
 release-9,de007d0,release bars (release 1.2),,,,,,,make release in signoff-9's checkout after make signoff: 108 min exit 0; ife SIGNOFF PASS (30 passed); ife_revb ife_a1 and ife_b1 SIGNOFF PASS (31 passed each) at the release bars; decks-8 and the hand-off beside it
+decks-8,de007d0,full DRC decks on signoff-9's rev A1 GDS,,,,,0,,make decks-ife_a1 in signoff-9's checkout (GDS SHA-256 df4542a5...5e31) beside make release: main deck and all six extra decks 0 markers; 138 min; drc PASS

@@ -52,10 +52,11 @@ with the trials patch-1 to patch-12.
 `make release` in the same checkout then applied the release bars to the four
 levels one after the other (`release-9`, 108 minutes, exit 0): `ife` SIGNOFF
 PASS (30 passed), `ife_revb`, `ife_a1` and `ife_b1` SIGNOFF PASS (31 passed
-each). Still open for release 1.2: the full DRC decks on the GDS files of
-`signoff-9` themselves (see Closed and open). The decks
-found 0 markers in every deck on a rev B1 GDS that equals `signoff-9`'s but
-for its header dates (`decks-5`). The hand-off views of the steppings were
+each). The main deck and all six extra decks found 0 markers on
+`signoff-9`'s rev A1 GDS (`decks-8`, 138 minutes) and on a rev B1 GDS that
+equals `signoff-9`'s but for its header dates (`decks-5`, 131 minutes). Still
+open for release 1.2: the decks on `signoff-9`'s own rev B1 file (see Closed
+and open). The hand-off views of the steppings were
 built from `signoff-9`'s databases in its checkout (`handoff-9`; the stepping
 targets of `flow/handoff.mk` came after de007d0 and were given on the command
 line), and `make model-compare` read their timing models back against the
@@ -142,7 +143,7 @@ rev B. The figures below are those that the change can move, from run
 | Scan | every flop on a chain | chain 3 holds 1,675 flops, the others as before; shift simulation passes | same |
 | Hold cells | under 8% of the cell area (B1) | 0.44% | 106 cells counted, 0.09% |
 | DRC, LVS | clean | clean in sign-off (main and well decks) | clean in sign-off (main and well decks) |
-| Extra DRC decks | clean | not run to the end on this GDS: `decks-6` ended by the kernel for memory; `decks-4` (0 markers) judged patch-7's GDS | main and all six extra decks 0 markers on a GDS equal but for header dates (`decks-5`) |
+| Extra DRC decks | clean | main and all six extra decks 0 markers on `signoff-9`'s GDS (`decks-8`) | main and all six extra decks 0 markers on a GDS equal but for header dates (`decks-5`) |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.74% of lines, 99.01% of branches; 29 of 30 and 20 of 20 | same RTL |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -203,11 +204,10 @@ Open, and listed as weaknesses:
   branches of base nets from weak drivers (183 um and 171 um) have no
   buffer, since no free spare lies within reach (`runs/26_metal_fix.rst`).
 - The full DRC decks of release 1.2 have not run to their end on
-  `signoff-9`'s own GDS files: beside
-  the sign-off, the kernel ended deck processes for memory (`decks-6`,
-  `decks-7`). The decks found 0 markers on a rev B1 GDS equal to
-  `signoff-9`'s but for header dates (`decks-5`), and on patch-7's rev A1
-  (`decks-4`), not on patch-12's.
+  `signoff-9`'s own rev B1 GDS file: beside the sign-off, the kernel ended
+  deck processes for memory (`decks-7`). They found 0 markers on a rev B1
+  GDS equal to it but for header dates (`decks-5`), and on `signoff-9`'s rev
+  A1 GDS (`decks-8`).
 - The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
   route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
 - The patch flow proves every cut and the mapped patch, but finds the changed
