@@ -38,6 +38,27 @@ stepping-start-fault: build/stepping/start.rpt
 		--against $(FLOW_PROJECT)/eco/stepping/release_1_1.sha256 build/flow/final.def
 	@echo "stepping-start-fault: the comparison failed on the changed DEF, as it must"
 
+# Show that the proof of the unchanged sinks fails on a change that the random patterns miss
+# The faulted copy of the patched netlist XORs one register's data with the AND of 24 other registers' outputs.
+# The target fails unless the patterns pass that register and the proof names it.
+CONES_FAULT := build/stepping/cones_fault
+.PHONY: cones-proof-fault
+cones-proof-fault: build/a1/cones/base.tsv $(STEPPING_SYNTH_BUILD)/synth.tsv eco/stepping/patch_cones.py \
+		eco/stepping/cones_fault.py
+	rm -rf $(CONES_FAULT) && mkdir -p $(CONES_FAULT)/out
+	@register=$$($(PYTHON) eco/stepping/cones_fault.py --new $(STEPPING_SYNTH_BUILD)/synth.tsv \
+		--out $(CONES_FAULT)/new.tsv) || exit 1; \
+	echo "cones-proof-fault: faulted $$register/D"; \
+	$(PYTHON) eco/stepping/patch_cones.py --liberty $(STEPPING_LIBERTY) --base build/a1/cones/base.tsv \
+		--new $(CONES_FAULT)/new.tsv --out $(CONES_FAULT)/out > $(CONES_FAULT)/cones.log 2>&1; status=$$?; \
+	grep "proof\|changed" $(CONES_FAULT)/cones.log; \
+	if [ $$status = 0 ]; then echo "cones-proof-fault: FAIL: the flow passed the faulted netlist"; exit 1; fi; \
+	if grep -qF "changed $$register/D" $(CONES_FAULT)/cones.log; then \
+	  echo "cones-proof-fault: FAIL: the patterns found the fault, so it does not test the proof"; exit 1; fi; \
+	if ! grep -qF "proof: differs: $$register/D" $(CONES_FAULT)/cones.log; then \
+	  echo "cones-proof-fault: FAIL: the flow stopped for another reason"; exit 1; fi; \
+	echo "cones-proof-fault: the patterns missed the fault and the proof found it, as it must"
+
 # Rules of one stepping: revision, base build, constraints prefix, stepping whose spares it reuses, hold-share base
 define stepping_rules
 build/$(1)/cones/base.tsv: $(2)/final.odb eco/stepping/netlist_dump.tcl build/stepping/start.rpt

@@ -16,6 +16,8 @@ SPARE_LOGIC = ["sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_
                "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_buf_1"]
 FUNCTIONAL_HOLD = {"scan_en": 0, "test_mode": 0}
 FANOUT_LIMIT = 8
+# Scan stitching drives these ports in the layout, and the synthesized netlist ties them low
+SCAN_OUTPUTS = re.compile(r"scan_out\[\d+\]$")
 
 
 def log(message):
@@ -145,6 +147,7 @@ class Netlist:
         self.ports = {}
         self.driver = {}
         self.loads = {}
+        self.directions = {}
         self.cells = cells
         for line in open(path):
             fields = line.rstrip("\n").split("\t")
@@ -160,6 +163,7 @@ class Netlist:
                 inst = inst.replace("\\", "")
                 self.insts.setdefault(inst, {})[pin] = net
                 self.masters[inst] = master
+                self.directions[(inst, pin)] = direction
                 if direction == "OUTPUT":
                     self.driver[net] = (inst, pin)
                 else:
@@ -299,6 +303,116 @@ def prove_constant(netlist, net, constant):
     result = subprocess.run(["z3", "-in", "-T:60"], input="\n".join(text), capture_output=True, text=True)
     return result.stdout.strip() == "unsat"
 
+# Sinks of a netlist: input pins of cells that are not combinational, and output ports
+def sinks(netlist):
+    result = {}
+    for (inst, pin), direction in netlist.directions.items():
+        if direction != "INPUT":
+            continue
+        master = netlist.masters[inst]
+        cell = netlist.cells.get(master)
+        if cell is None or cell["sequential"]:
+            result[("pin", inst, pin)] = netlist.insts[inst][pin]
+    for name, (direction, net) in netlist.ports.items():
+        if direction == "OUTPUT" and not SCAN_OUTPUTS.match(name):
+            result[("port", name)] = net
+    return result
+
+
+# BLIF of the cones of some nets, down to their leaves
+def blif(netlist, outputs, leaves):
+    ids = {}
+    lines = []
+    stack = list(outputs.values())
+    order = []
+    while stack:
+        net = stack[-1]
+        if net in ids:
+            stack.pop()
+            continue
+        leaf = netlist.leaf(net)
+        if leaf is not None:
+            if leaf[0] == "port" and leaf[1] in FUNCTIONAL_HOLD:
+                ids[net] = "hold_" + leaf[1]
+            else:
+                ids[net] = leaf_name(leaf)
+                leaves.add(ids[net])
+            stack.pop()
+            continue
+        inst, pin = netlist.driver[net]
+        pins = netlist.input_pins(inst)
+        missing = [netlist.insts[inst][p] for p in pins if netlist.insts[inst][p] not in ids]
+        if missing:
+            stack.extend(missing)
+            continue
+        ids[net] = "n%d" % len(ids)
+        order.append((net, inst, pin, pins))
+        stack.pop()
+    for net, inst, pin, pins in order:
+        function = netlist.functions[(netlist.masters[inst], pin)]
+        lines.append(".names %s %s" % (" ".join(ids[netlist.insts[inst][p]] for p in pins), ids[net]))
+        for row in range(1 << len(pins)):
+            values = {p: MASK if row >> (len(pins) - 1 - k) & 1 else 0 for k, p in enumerate(pins)}
+            if evaluate(function, values):
+                lines.append("".join(str(row >> (len(pins) - 1 - k) & 1) for k in range(len(pins))) + " 1"
+                             if pins else "1")
+    for key, net in sorted(outputs.items()):
+        lines.append(".names %s %s" % (ids[net], key))
+        lines.append("1 1")
+    return lines
+
+
+def write_blif(path, model, lines, leaves, outputs):
+    text = [".model " + model, ".inputs " + " ".join(sorted(leaves)), ".outputs " + " ".join(sorted(outputs))]
+    for port, value in sorted(FUNCTIONAL_HOLD.items()):
+        text.append(".names hold_" + port)
+        if value:
+            text.append("1")
+    text += lines + [".end"]
+    open(path, "w").write("\n".join(text) + "\n")
+
+
+def prove_unchanged(base, new, changed, out):
+    base_sinks = sinks(base)
+    new_sinks = sinks(new)
+    common = sorted(set(base_sinks) & set(new_sinks))
+    skipped = [key for key in common if key[0] == "pin" and (key[1], key[2]) in changed]
+    keys = [key for key in common if not (key[0] == "pin" and (key[1], key[2]) in changed)]
+    names = {key: "s_" + hashlib.sha256(repr(key).encode()).hexdigest()[:16] for key in keys}
+    with open(os.path.join(out, "sinks.txt"), "w") as handle:
+        for key in keys:
+            handle.write("%s\t%s\n" % (names[key], "/".join(key[1:])))
+    leaves = set()
+    base_lines = blif(base, {names[k]: base_sinks[k] for k in keys}, leaves)
+    new_lines = blif(new, {names[k]: new_sinks[k] for k in keys}, leaves)
+    for model, lines in (("base", base_lines), ("new", new_lines)):
+        write_blif(os.path.join(out, model + ".blif"), model, lines, leaves, names.values())
+    counts = {}
+    for key in keys:
+        kind = key[0] if key[0] == "port" else base.masters[key[1]] if base.masters[key[1]] not in base.cells \
+            else "sequential"
+        counts[kind] = counts.get(kind, 0) + 1
+    log("proof: %d sinks in both netlists (%s), %d found changed and left to the patch"
+        % (len(keys) + len(skipped), ", ".join("%d %s" % (n, k) for k, n in sorted(counts.items())), len(skipped)))
+    command = "cec %s %s" % (os.path.join(out, "base.blif"), os.path.join(out, "new.blif"))
+    try:
+        result = subprocess.run(["yosys-abc", "-c", command], capture_output=True, text=True, timeout=3600)
+    except subprocess.TimeoutExpired:
+        return "the proof of the unchanged sinks timed out"
+    open(os.path.join(out, "cec.log"), "w").write(result.stdout + result.stderr)
+    if result.returncode == 0 and "Networks are equivalent" in result.stdout:
+        log("proof: %d unchanged sinks proved equal (yosys-abc cec)" % len(keys))
+        return None
+    failed = re.findall(r"^Output (s_[0-9a-f]{16}):", result.stdout, re.M)
+    for line in re.findall(r"^Verification failed for .*$", result.stdout, re.M):
+        failed += re.findall(r"\b(s_[0-9a-f]{16})\b", line)
+    where = {names[k]: "/".join(k[1:]) for k in keys}
+    for name in sorted(set(failed)):
+        log("proof: differs: %s" % where.get(name, name))
+    if "NOT EQUIVALENT" in result.stdout:
+        return "sinks that the patterns found unchanged differ, see %s" % os.path.join(out, "cec.log")
+    return "the proof of the unchanged sinks was not decided, see %s" % os.path.join(out, "cec.log")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -339,6 +453,15 @@ def main():
         log("added   %s (%s)" % (register, new.masters[register]))
     for register, pin in changed:
         log("changed %s/%s" % (register, pin))
+
+    # Prove every other sink of both netlists unchanged
+    # The patterns above only find changes. Every input pin of a register, clock gate, latch or macro that both
+    # netlists have, and every output port, is proved equal in one combinational equivalence check, except the
+    # pins found changed, which the patch takes over. A change that the patterns missed, or one outside a
+    # register's data and reset pins, stops the flow here.
+    proof = prove_unchanged(base, new, set(changed), args.out)
+    if proof:
+        sys.exit("cones: %s" % proof)
 
     # Index the base nets by their simulated value
     by_value = {}
