@@ -59,6 +59,41 @@ spare masters alone. The mapped patch is proved equal to the new netlist's
 cones before it is used. With 256 patterns the same walk proved fewer cuts and
 needed 33 gates.
 
+The comparison on patterns only finds changes: a register whose change the
+patterns missed would be taken as unchanged. After release 1.2 the patch flow
+gained a proof of the rest. Every input pin of a register, clock gate or
+macro that both netlists have, and every output port but the scan outputs
+(which scan stitching drives in the layout and synthesis ties low), goes into
+one combinational equivalence check of the two netlists over the same leaves
+(``yosys-abc``, ``cec``), except the two data pins found changed. Run
+``cones-proof-1`` (1855ddb, on the same base dumps and patched
+netlist as ``signoff-9``, whose SHA-256 match) proved all of them equal on
+both steppings, in 16 s of the check:
+
+.. code-block:: none
+
+   cones: proof: 43048 sinks in both netlists (2880 RM_IHPSG13_1P_2048x64_c2_bm_bist, 70 port, 40096 sequential), 2 found changed and left to the patch
+   cones: proof: 43046 unchanged sinks proved equal (yosys-abc cec)
+
+The cut nets, the mapped patch and ``cones.json`` came out byte for byte as
+in ``signoff-9``'s patch flow on both steppings, so the patch and the
+databases after it stay those of release 1.2. ``make cones-proof-fault``
+gives one register's data an XOR with the AND of 24 other registers' outputs,
+a change that one pattern in 2^24 shows: the patterns pass it, and the proof
+names it and stops the flow:
+
+.. code-block:: none
+
+   cones-proof-fault: faulted u_linestore.g_read_win_2.u_read_win_2.holding[144]$_DFFE_PP_/D
+   cones: proof: differs: u_linestore.g_read_win_2.u_read_win_2.holding[144]$_DFFE_PP_/D
+   cones-proof-fault: the patterns missed the fault and the proof found it, as it must
+
+The proof covers a register's clock pin too: the clock tree's buffers of the
+layout and the direct clock nets of the synthesized netlist give equal
+functions. A change to a clock gate's enable, to a macro's input or to an
+output port stops the flow, since the patch flow patches only registers' data
+and reset pins.
+
 A second form was tried and left out: writing each changed register's data as
 its old data OR a small term. Counterexample patterns found a proved six-input
 term for ``irq``, but the mapped patch grew from 31 to 35 gates, and no term of

@@ -156,9 +156,12 @@ and the release run in `runs/25_release.rst`.
 
 Closed: the steppings' specification, patches and patch flow, and the
 sign-off of all four levels from one clean checkout (release 1.2, `signoff-9`
-at de007d0), the ECO's guard on the spare cells
-and the new patch guard, each seen to fail on a bad input
-(`make eco-spare-guard-fault`, `make patch-guard-fault`), the specification
+at de007d0), the ECO's guard on the spare cells, the new patch guard and,
+after release 1.2, the patch flow's proof that every register, clock gate,
+macro input and output port that it leaves alone is unchanged (the patch it
+gives is byte for byte release 1.2's, run `cones-proof-1`), each seen to fail
+on a bad input (`make eco-spare-guard-fault`, `make patch-guard-fault`,
+`make cones-proof-fault`), the specification
 and reference model, the RTL at full size (ten
 macros, 1280-pixel lines, `LEVELS = 2`), the testbench with fifteen runs and
 mutants, the formal proofs, the constraints of both modes, the flow to GDS on
@@ -210,9 +213,6 @@ Open, and listed as weaknesses:
   A1 GDS (`decks-8`).
 - The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
   route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
-- The patch flow proves every cut and the mapped patch, but finds the changed
-  registers on random patterns, so a register whose change those patterns
-  miss would be left out; sign-off's `equiv` would then fail.
 - In `signoff-4` the ECO read one buffered clock net at 0.824 ns where
   sign-off read 0.675 ns. The ECO's report agrees with sign-off within
   0.6 ps on the same parasitics, and a pass's own report after repair reads a
@@ -255,7 +255,7 @@ the patched copy), `make stepping-a1` and `make stepping-b1` (the patch flow
 to GDS, with the mask comparison and the timing reports), `make signoff-a1`
 and `make signoff-b1`, `make stepping-start` and `make stepping-start-fault`
 (the rebuilt databases against release 1.1's digests), `make route-patch-bad`,
-`make patch-guard-fault`, `make eco-spare-guard-fault` and
+`make cones-proof-fault`, `make patch-guard-fault`, `make eco-spare-guard-fault` and
 `make spare-patch-test` (the checks seen to fail on bad inputs), and
 `make stepping-picture`.
 
