@@ -17,6 +17,13 @@ built by ``make handoff`` from the databases of ``signoff-7``, a clean
 byte those of ``signoff-8``. The figures in these notes come from those runs,
 unless a figure names another run.
 
+Release 1.2 (commit de007d0, run ``signoff-9``) adds the steppings rev A1 and
+rev B1 and signs off all four levels again. Its rev A and rev B databases
+were rebuilt with DEF and netlists equal to release 1.1's, and the views of
+all four levels were built from ``signoff-9``'s databases and parasitics in
+its checkout (``handoff-9`` for the steppings, ``handoff-10`` for rev A and
+rev B).
+
 Placement
 ---------
 
