@@ -93,3 +93,43 @@ not been run on rev B's GDS, and rev B's verdict from ``make decks`` is
 therefore not clean, whatever the other decks show. Plan about 2.5 hours and
 25 GB for one revision's full decks at this size, and do not run them beside
 a sign-off run at its DRC and LVS steps.
+
+Release 1.2 (decks-4 to decks-10)
+---------------------------------
+
+The steppings' decks are recorded with the patch (``runs/26_metal_fix.rst``).
+After release 1.2 was committed, the decks ran in the clean checkout of
+``signoff-9`` on that run's own GDS files, with no sign-off beside them, two
+at a time. ``decks-9`` took rev B1 (SHA-256 4fb80e5c...c543) and ``decks-10``
+rev B (SHA-256 259dba2d...a599), side by side, with 41 GB in use at their
+peak. Rev B's GDS of ``signoff-9`` equals release 1.1's but for header dates
+(the start comparison of ``signoff-9``). Every deck ran to its end without a
+marker:
+
+=====================  =============  =============  =============  =============
+Deck                   Rev B markers  Rev B time     Rev B1 markers Rev B1 time
+=====================  =============  =============  =============  =============
+main, front end        0              8.7 min        0              8.9 min
+main, back end         0              7.9 min        0              7.9 min
+main, wells            0              7.7 min        0              8.3 min
+extra 1                0              13.7 min       0              14.2 min
+extra 2                0              17.3 min       0              17.7 min
+extra 3                0              16.9 min       0              16.6 min
+extra 5                0              10.7 min       0              10.4 min
+extra 4                0              117.3 min      0              114.4 min
+extra 0                0              123.7 min      0              126.2 min
+=====================  =============  =============  =============  =============
+
+.. code-block:: none
+
+   259dba2d12d87a47f70df79efd12e9e7bccfd2b96a5818ce0e11c1a51b2ca599  build/revb/final.gds
+   PASS  drc          3 of 3 items passed, 8098 s
+   decks: ife_revb took 135 minutes, exit 0
+
+   4fb80e5c725c41281b5e8973d2bb53c1b3b5cefe9a982821e30683d8dbbdc543  build/b1/final.gds
+   PASS  drc          3 of 3 items passed, 8208 s
+   decks: ife_b1 took 136 minutes, exit 0
+
+Extra deck 0 has now run on rev B's layout, which ``decks-3`` could not
+finish. The times are those of each deck's log, from its command file to its
+report.

@@ -359,8 +359,10 @@ What failed or went unchecked
   ``decks-7`` was stopped. ``decks-8`` then ran the main deck and all six
   extra decks on ``signoff-9``'s rev A1 GDS (SHA-256 df4542a5...5e31), beside
   ``make release`` with its processes again marked first for the kernel:
-  0 markers in every deck, 138 minutes, ``drc`` PASS. The decks have not run
-  on ``signoff-9``'s own rev B1 file.
+  0 markers in every deck, 138 minutes, ``drc`` PASS. After release 1.2 was
+  committed, ``decks-9`` ran them on ``signoff-9``'s own rev B1 file (SHA-256
+  4fb80e5c...c543) in its checkout, with no sign-off beside it: 0 markers in
+  every deck, 136 minutes, ``drc`` PASS.
 - Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4
   and Metal5 alone (15 Metal5 and 8 Via4 polygons differ in rev A1). It was not
   tried.

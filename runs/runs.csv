@@ -77,3 +77,6 @@ decks-8,de007d0,full DRC decks on signoff-9's rev A1 GDS,,,,,0,,make decks-ife_a
 cones-proof-1,1855ddb,proof of the unchanged sinks in the patch flow,,,,,,,eco/stepping/patch_cones.py on the base dumps of rev A and rev B and the patched netlist (SHA-256 equal to signoff-9's): 43048 sinks in both netlists and 2 found changed; 43046 proved equal by yosys-abc cec (16 s); cut nets gates.json patch_mapped.v and cones.json byte-equal to signoff-9's on both steppings
 cones-proof-fault-1,1855ddb,proof seen to fail on a bad input,,,,,,,make cones-proof-fault: one register's data XORed with the AND of 24 registers' outputs; the random patterns passed it; the proof named it and the flow stopped (exit 1); target PASS
 handoff-10,de007d0,hand-off views of rev A and rev B (release 1.2),,,,,,,make handoff-reva handoff-revb in signoff-9's checkout on its databases and parasitics: 9 min exit 0; LEF read back PASS on both; GDS SHA-256 f1cd07d6...8e8f (rev A) and 259dba2d...a599 (rev B)
+model-4,de007d0,timing models read back (signoff-9 rev A and rev B views),,,,,,,make -j1 model-compare over the eight reva and revb cases in signoff-9's checkout on handoff-10's views: 16 min; PASS; 8 cases within 3 ps without drivers; reset inputs not compared in func as before
+decks-9,de007d0,full DRC decks on signoff-9's rev B1 GDS,,,,,0,,make decks-ife_b1 in signoff-9's checkout (GDS SHA-256 4fb80e5c...c543) with decks-10 beside it and no sign-off: main deck and all six extra decks 0 markers; extra 0 126 min; 136 min; drc PASS
+decks-10,de007d0,full DRC decks on signoff-9's rev B GDS,,,,,0,,make decks-ife_revb in signoff-9's checkout (GDS SHA-256 259dba2d...a599) beside decks-9: main deck and all six extra decks 0 markers (extra 0 124 min; first complete run of deck 0 on rev B); 135 min; drc PASS

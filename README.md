@@ -53,14 +53,15 @@ with the trials patch-1 to patch-12.
 levels one after the other (`release-9`, 108 minutes, exit 0): `ife` SIGNOFF
 PASS (30 passed), `ife_revb`, `ife_a1` and `ife_b1` SIGNOFF PASS (31 passed
 each). The main deck and all six extra decks found 0 markers on
-`signoff-9`'s rev A1 GDS (`decks-8`, 138 minutes) and on a rev B1 GDS that
-equals `signoff-9`'s but for its header dates (`decks-5`, 131 minutes). Still
-open for release 1.2: the decks on `signoff-9`'s own rev B1 file (see Closed
-and open). The hand-off views of the steppings were
-built from `signoff-9`'s databases in its checkout (`handoff-9`; the stepping
-targets of `flow/handoff.mk` came after de007d0 and were given on the command
-line), and `make model-compare` read their timing models back against the
-flat design: 8 cases within 2 ps (`model-3`).
+`signoff-9`'s own GDS files of rev A1 (`decks-8`, 138 minutes), rev B1
+(`decks-9`, 136 minutes) and rev B (`decks-10`, 135 minutes, the first run of
+extra deck 0 on rev B's layout to finish). The hand-off views of all four
+levels were built from `signoff-9`'s databases in its checkout (`handoff-9`
+for the steppings, whose targets of `flow/handoff.mk` came after de007d0 and
+were given on the command line, and `handoff-10` for rev A and rev B), and
+`make model-compare` read their timing models back against the flat design:
+8 cases within 2 ps for the steppings (`model-3`) and 8 within 3 ps for rev A
+and rev B (`model-4`).
 
 ## Release 1.1
 
@@ -94,7 +95,7 @@ made from rev A's routed database by the ECO in `eco/`, with the
 specification's tighter hold uncertainty and transition limit. Every figure
 in this table comes from run `signoff-8` (commit 8308218), for each revision
 on its own database, except the full DRC decks, which ran on the GDS files of
-`signoff-7`.
+`signoff-7` (rev A) and `signoff-9` (rev B).
 
 | Target | Required | Rev A | Rev B |
 | --- | --- | --- | --- |
@@ -118,7 +119,7 @@ on its own database, except the full DRC decks, which ran on the GDS files of
 | Static IR drop | 3% per rail | 0.15% (1.76 mV) at 141.8 mW | 0.15% (1.77 mV) at 141.8 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below) | same RTL |
-| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on this GDS (`decks-2`) | clean in sign-off; main deck and extra decks 1 to 5 clean, extra deck 0 not run (`decks-3`) |
+| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on this GDS (`decks-2`) | clean in sign-off; main and all six extra decks clean on `signoff-9`'s GDS, which equals release 1.1's but for header dates (`decks-10`); on `signoff-7`'s, extra deck 0 did not finish (`decks-3`) |
 | Cells | about 32,000 | 65,086 logic cells and 13,358 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
 ### Targets of the steppings
@@ -143,7 +144,7 @@ rev B. The figures below are those that the change can move, from run
 | Scan | every flop on a chain | chain 3 holds 1,675 flops, the others as before; shift simulation passes | same |
 | Hold cells | under 8% of the cell area (B1) | 0.44% | 106 cells counted, 0.09% |
 | DRC, LVS | clean | clean in sign-off (main and well decks) | clean in sign-off (main and well decks) |
-| Extra DRC decks | clean | main and all six extra decks 0 markers on `signoff-9`'s GDS (`decks-8`) | main and all six extra decks 0 markers on a GDS equal but for header dates (`decks-5`) |
+| Extra DRC decks | clean | main and all six extra decks 0 markers on `signoff-9`'s GDS (`decks-8`) | main and all six extra decks 0 markers on `signoff-9`'s GDS (`decks-9`) |
 | Coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | 99.74% of lines, 99.01% of branches; 29 of 30 and 20 of 20 | same RTL |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -154,9 +155,11 @@ and the release run in `runs/25_release.rst`.
 
 ## Closed and open
 
-Closed: the steppings' specification, patches and patch flow, and the
+Closed: the steppings' specification, patches and patch flow, the
 sign-off of all four levels from one clean checkout (release 1.2, `signoff-9`
-at de007d0), the ECO's guard on the spare cells, the new patch guard and,
+at de007d0) with the release bars, the full DRC decks on the GDS files of
+rev B, rev A1 and rev B1 from that run and the hand-off views of all four
+levels from its databases, the ECO's guard on the spare cells, the new patch guard and,
 after release 1.2, the patch flow's proof that every register, clock gate,
 macro input and output port that it leaves alone is unchanged (the patch it
 gives is byte for byte release 1.2's, run `cones-proof-1`), each seen to fail
@@ -187,9 +190,6 @@ Open, and listed as weaknesses:
   makes the mutant equivalent, but the proof covers one frame of any legal
   size after each core reset, without stalls, and the arguments for stalls
   and frame ends are not proved (`runs/22_weight_port_proof.rst`).
-- Extra DRC deck 0 has not been run on rev B's GDS. It took 132 minutes on
-  rev A's and was stopped on rev B's for memory, beside the release runs
-  (`runs/24_full_decks.rst`).
 - The timing models' clock arcs start at an ideal edge on the clock pin and
   have no input-slew index. With the constraints' `sg13g2_buf_4` driving the
   clock pins of both, the models and the flat design differ by up to 83 ps
@@ -206,11 +206,6 @@ Open, and listed as weaknesses:
 - Rev B1 meets its 0.75 ns transition limit by 29.5 ps (0.7205 ns), and two
   branches of base nets from weak drivers (183 um and 171 um) have no
   buffer, since no free spare lies within reach (`runs/26_metal_fix.rst`).
-- The full DRC decks of release 1.2 have not run to their end on
-  `signoff-9`'s own rev B1 GDS file: beside the sign-off, the kernel ended
-  deck processes for memory (`decks-7`). They found 0 markers on a rev B1
-  GDS equal to it but for header dates (`decks-5`), and on `signoff-9`'s rev
-  A1 GDS (`decks-8`).
 - The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
   route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
 - In `signoff-4` the ECO read one buffered clock net at 0.824 ns where
