@@ -6,6 +6,7 @@ PATCH_DIR ?= build/a1/patch
 PATCH_BASE_DEF ?= $(FLOW_BUILD)/final.def
 PATCH_BASE_GDS ?= $(basename $(PATCH_BASE_DEF)).gds
 PATCH_THREADS := 4
+PATCH_SIGNAL_LAYERS ?=
 PATCH_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 PATCH_ENV := cd $(FLOW_PROJECT) && FLOW_BUILD=$(PATCH_DIR)
 PATCH_OPENROAD := openroad -no_init -threads $(PATCH_THREADS) -exit
@@ -22,7 +23,7 @@ route-patch-check: $(PATCH_DIR)/check.rpt $(PATCH_DIR)/masks.rpt
 $(PATCH_DIR)/routed.def: $(PATCH_INPUTS) eco/route_patch.tcl eco/wire_shapes.tcl flow/settings.tcl flow/load.tcl
 	@mkdir -p $(PATCH_DIR)/logs $(PATCH_DIR)/reports
 	$(PATCH_ENV) PATCH_DEF=$(PATCH_DIR)/patched.def PATCH_NETS=$(PATCH_DIR)/patch_nets.txt PATCH_ROUTED=$@ \
-		PATCH_REPORTS=$(PATCH_DIR)/reports $(call PATCH_TIME,route_patch) \
+		PATCH_REPORTS=$(PATCH_DIR)/reports PATCH_SIGNAL_LAYERS="$(PATCH_SIGNAL_LAYERS)" $(call PATCH_TIME,route_patch) \
 		$(PATCH_OPENROAD) -log $(PATCH_DIR)/logs/route_patch.log eco/route_patch.tcl \
 		|| { rm -f $@; false; }
 

@@ -80,6 +80,11 @@ foreach net [$block getNets] {
 puts "patch: held $held_nets routed nets as special wiring, $held_boxes boxes, in [expr {[clock seconds] - $start}] s"
 
 # Routing layers and capacity
+# PATCH_SIGNAL_LAYERS can keep the patch below the flow's top signal layer, so that fewer masks change.
+if {[info exists ::env(PATCH_SIGNAL_LAYERS)] && $::env(PATCH_SIGNAL_LAYERS) ne ""} {
+  set signal_layers $::env(PATCH_SIGNAL_LAYERS)
+  puts "patch: signal layers $signal_layers"
+}
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -102,9 +102,22 @@ set failures 0
 foreach name $names {
   if {$name eq ""} continue
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    puts "check: FAIL net $name is missing or has no wire"
+  if {$net eq "NULL"} {
+    puts "check: FAIL net $name is missing"
     incr failures
+    continue
+  }
+
+  # Accept a net left with one pin and no wire
+  # A patch that cuts an old driver off leaves its output net with the driver alone.
+  if {[$net getWire] eq "NULL"} {
+    set terminals [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terminals > 1} {
+      puts "check: FAIL net $name has $terminals pins and no wire"
+      incr failures
+    } else {
+      puts "check: ok net $name, $terminals pin(s), no wire needed"
+    }
     continue
   }
   lassign [net_pieces $net] pins pieces floating
