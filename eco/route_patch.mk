@@ -14,7 +14,7 @@ PATCH_TIME = /usr/bin/time -v -o $(PATCH_DIR)/logs/$(1).time
 PATCH_INPUTS := $(PATCH_DIR)/patched.def $(PATCH_DIR)/patch_nets.txt
 PATCH_DEF_SCRIPTS := eco/def_text.py
 
-.PHONY: route-patch route-patch-check route-patch-bad route-patch-trial
+.PHONY: route-patch route-patch-check route-patch-bad route-patch-check-bad route-patch-trial
 
 route-patch: $(PATCH_DIR)/compare.rpt
 route-patch-check: $(PATCH_DIR)/check.rpt $(PATCH_DIR)/masks.rpt
@@ -76,6 +76,20 @@ route-patch-bad: $(PATCH_DIR)/compare.rpt
 	done; \
 	echo "route-patch-bad: the comparison failed on both faults, as it must"
 
+# Show that the read-back fails on a patch net whose wiring is gone
+route-patch-check-bad: $(PATCH_DIR)/check.rpt
+	$(PYTHON) eco/spoil_def.py unrouted $(PATCH_DIR)/spliced.def $(PATCH_DIR)/patch_nets.txt \
+		$(PATCH_DIR)/spoiled_unrouted.def
+	@if $(PATCH_ENV) PATCH_SPLICED=$(PATCH_DIR)/spoiled_unrouted.def PATCH_NETS=$(PATCH_DIR)/patch_nets.txt \
+	    $(PATCH_OPENROAD) -log $(PATCH_DIR)/logs/check_unrouted.log eco/route_patch_check.tcl > /dev/null 2>&1; then \
+	  echo "route-patch-check-bad: the read-back passed a patch net without wiring"; exit 1; \
+	fi; \
+	grep "check: FAIL" $(PATCH_DIR)/logs/check_unrouted.log; \
+	grep -q "check: FAIL net .* pins and no wire" $(PATCH_DIR)/logs/check_unrouted.log || \
+	  { echo "route-patch-check-bad: the read-back failed for another reason"; exit 1; }; \
+	rm -f $(PATCH_DIR)/spoiled_unrouted.def; \
+	echo "route-patch-check-bad: the read-back failed on the unrouted net, as it must"
+
 # Trial on a copy of rev A's routed database
 # One spare inverter near the middle of the die is fed from a nearby signal net and drives a spare buffer through a
 # new net, which gives a small patch with the three kinds of patch net: a new net, an existing net with a new load
@@ -92,5 +106,5 @@ $(PATCH_TRIAL_DIR)/patched.def $(PATCH_TRIAL_DIR)/patch_nets.txt &: $(PATCH_TRIA
 	rm -f $(PATCH_TRIAL_DIR)/start.odb
 
 route-patch-trial: $(PATCH_TRIAL_DIR)/patched.def
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory route-patch route-patch-check route-patch-bad \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory route-patch route-patch-check route-patch-bad route-patch-check-bad \
 		PATCH_DIR=$(PATCH_TRIAL_DIR)

@@ -10,7 +10,7 @@ STEP = 480
 
 def main():
     parser = argparse.ArgumentParser(description="Copy a DEF with one fault that the comparison must find.")
-    parser.add_argument("fault", choices=["wire", "component"])
+    parser.add_argument("fault", choices=["wire", "component", "unrouted"])
     parser.add_argument("source")
     parser.add_argument("nets", help="patch nets, which are left alone")
     parser.add_argument("output")
@@ -20,6 +20,7 @@ def main():
 
     section = None
     net = None
+    dropping = False
     done = False
     with open(arguments.source) as source, open(arguments.output, "w") as output:
         for line in source:
@@ -34,6 +35,20 @@ def main():
                     line = line[:match.start(1)] + str(int(match.group(1)) + STEP) + line[match.end(1):]
                     print(f"spoil: moved component {words[1]} by {STEP} in x")
                     done = True
+            elif section == "NETS" and arguments.fault == "unrouted" and (dropping or not done):
+                if words[:1] == ["-"]:
+                    net = words[1].replace("\\", "")
+                    dropping = False
+                wiring = words[:2] == ["+", "ROUTED"] or words[:1] == ["NEW"]
+                if wiring and net in patch_nets:
+                    if not dropping:
+                        print(f"spoil: removed the wiring of patch net {net}")
+                    dropping = True
+                    done = True
+                    if line.rstrip().endswith(";"):
+                        output.write("      ;\n")
+                        dropping = False
+                    continue
             elif not done and section == "NETS" and arguments.fault == "wire":
                 if words[:1] == ["-"]:
                     net = words[1]
