@@ -363,6 +363,29 @@ What failed or went unchecked
   committed, ``decks-9`` ran them on ``signoff-9``'s own rev B1 file (SHA-256
   4fb80e5c...c543) in its checkout, with no sign-off beside it: 0 markers in
   every deck, 136 minutes, ``drc`` PASS.
-- Nine masks change. A patch route kept to Metal2 to Metal4 would leave Via4
-  and Metal5 alone (15 Metal5 and 8 Via4 polygons differ in rev A1). It was not
-  tried.
+- Nine masks change. After release 1.2, trial ``m4-1`` (4e3ea98) routed
+  patch-12's nets of both steppings again with the patch kept to Metal2 to
+  Metal4 (``PATCH_SIGNAL_LAYERS=Metal2-Metal4``), outside the release flow. The
+  route had 0 markers, the DEF comparison passed and the patch added no
+  Metal5 or Via4 shape, but both masks still change, because shapes are
+  removed:
+
+  .. code-block:: none
+
+     rev A1  masks: 66/0 Via4.drawing: 3 polygons differ, within (1418.79 881.90) (2109.70 882.51) um
+     rev A1  masks: 67/0 Metal5.drawing: 7 polygons differ, within (1418.74 881.90) (2109.74 882.52) um
+     rev B1  masks: 66/0 Via4.drawing: 9 polygons differ, within (1418.79 881.90) (2347.30 1291.17) um
+     rev B1  masks: 67/0 Metal5.drawing: 22 polygons differ, within (1418.74 881.90) (2347.35 1291.18) um
+
+  A base net that gains a patch load is routed again in full, and two of
+  them had Metal5 in the base: ``net31838`` (both steppings, 719 um, a
+  placement buffer's net that feeds ``_153534_``) and ``net22167`` (rev B1, a
+  fanout buffer's net). Their old Metal5 trunks go with their old wires. A
+  patch that keeps those wires and routes only the new branch, or takes the
+  signal from an equal net without Metal5, would leave Via4 and Metal5 alone.
+  Neither was tried, and the trial's timing was not reported. The trial also
+  showed that the patch route's read-back (``make route-patch-check``), which
+  the stepping flow does not run, failed on the five patch nets left with one
+  pin and no wire. It now accepts such a net, and ``make
+  route-patch-check-bad`` shows it fail on a patch net whose wiring is
+  removed (b905a98).

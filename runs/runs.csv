@@ -80,3 +80,5 @@ handoff-10,de007d0,hand-off views of rev A and rev B (release 1.2),,,,,,,make ha
 model-4,de007d0,timing models read back (signoff-9 rev A and rev B views),,,,,,,make -j1 model-compare over the eight reva and revb cases in signoff-9's checkout on handoff-10's views: 16 min; PASS; 8 cases within 3 ps without drivers; reset inputs not compared in func as before
 decks-9,de007d0,full DRC decks on signoff-9's rev B1 GDS,,,,,0,,make decks-ife_b1 in signoff-9's checkout (GDS SHA-256 4fb80e5c...c543) with decks-10 beside it and no sign-off: main deck and all six extra decks 0 markers; extra 0 126 min; 136 min; drc PASS
 decks-10,de007d0,full DRC decks on signoff-9's rev B GDS,,,,,0,,make decks-ife_revb in signoff-9's checkout (GDS SHA-256 259dba2d...a599) beside decks-9: main deck and all six extra decks 0 markers (extra 0 124 min; first complete run of deck 0 on rev B); 135 min; drc PASS
+m4-1,4e3ea98,trial: patch-12 routed again with the patch nets kept to Metal2-Metal4,,,,,0,,make route-patch route-patch-check PATCH_SIGNAL_LAYERS=Metal2-Metal4 on signoff-9's patched DEF of each stepping (not the release flow): 0 router markers; DEF comparison PASS; no Metal5 or Via4 shape added but 7 Metal5 and 3 Via4 polygons removed in A1 (22 and 9 in B1) from net31838 and net22167 routed again in full; masks changed still 9; timing not reported
+route-check-bad-1,b905a98,patch route read-back seen to fail on a bad input,,,,,,,make route-patch-check-bad on m4-1's rev A1 DEF: wiring of patch net _009430_ removed; read-back FAIL (2 pins and no wire) as it must

@@ -207,7 +207,11 @@ Open, and listed as weaknesses:
   branches of base nets from weak drivers (183 um and 171 um) have no
   buffer, since no free spare lies within reach (`runs/26_metal_fix.rst`).
 - The patch changes nine masks (Metal1 to Metal5, Via1 to Via4). A patch
-  route kept to Metal4 would leave Via4 and Metal5 alone, and was not tried.
+  route kept to Metal4 (trial `m4-1`) adds no Metal5 or Via4 shape, but two
+  base nets that gain a patch load are routed again in full and lose their
+  Metal5 trunks, so both masks still change. Keeping those nets' old wires,
+  or taking their signal from a net without Metal5, was not tried
+  (`runs/26_metal_fix.rst`).
 - In `signoff-4` the ECO read one buffered clock net at 0.824 ns where
   sign-off read 0.675 ns. The ECO's report agrees with sign-off within
   0.6 ps on the same parasitics, and a pass's own report after repair reads a
@@ -249,7 +253,7 @@ For the steppings: `make stepping-function` (bench, coverage and mutants of
 the patched copy), `make stepping-a1` and `make stepping-b1` (the patch flow
 to GDS, with the mask comparison and the timing reports), `make signoff-a1`
 and `make signoff-b1`, `make stepping-start` and `make stepping-start-fault`
-(the rebuilt databases against release 1.1's digests), `make route-patch-bad`,
+(the rebuilt databases against release 1.1's digests), `make route-patch-bad`, `make route-patch-check-bad`,
 `make cones-proof-fault`, `make patch-guard-fault`, `make eco-spare-guard-fault` and
 `make spare-patch-test` (the checks seen to fail on bad inputs), and
 `make stepping-picture`.
