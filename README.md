@@ -63,6 +63,13 @@ were given on the command line, and `handoff-10` for rev A and rev B), and
 8 cases within 2 ps for the steppings (`model-3`) and 8 within 3 ps for rev A
 and rev B (`model-4`).
 
+The commits after de007d0 add records and checks. The patch flow now proves
+every register, clock gate, macro input and output port that it leaves alone
+unchanged, and gave the same cut nets, mapped patch and `cones.json` byte for
+byte on both steppings (`cones-proof-1`). The patch route can be held below
+Metal5 by a variable, which the release flow does not set. No `make signoff`
+has run on these later commits.
+
 ## Release 1.1
 
 **Release 1.1 is commit 8308218. Rev A (`ife`) and rev B (`ife_revb`) are both
