@@ -67,8 +67,11 @@ The commits after de007d0 add records and checks. The patch flow now proves
 every register, clock gate, macro input and output port that it leaves alone
 unchanged, and gave the same cut nets, mapped patch and `cones.json` byte for
 byte on both steppings (`cones-proof-1`). The patch route can be held below
-Metal5 by a variable, which the release flow does not set. No `make signoff`
-has run on these later commits.
+Metal5 by a variable, which the release flow does not set. At 4d7fc71,
+`make stepping-a1 stepping-b1` on the rebuilt rev A and rev B databases gave
+both steppings' DEF and netlist byte for byte as in `signoff-9`
+(`stepping-rebuild-1`, 37 minutes). No `make signoff` has run on these later
+commits.
 
 ## Release 1.1
 
