@@ -94,7 +94,7 @@ therefore not clean, whatever the other decks show. Plan about 2.5 hours and
 25 GB for one revision's full decks at this size, and do not run them beside
 a sign-off run at its DRC and LVS steps.
 
-Release 1.2 (decks-4 to decks-10)
+Release 1.2 (decks-4 to decks-11)
 ---------------------------------
 
 The steppings' decks are recorded with the patch (``runs/26_metal_fix.rst``).
@@ -133,3 +133,17 @@ extra 0                0              123.7 min      0              126.2 min
 Extra deck 0 has now run on rev B's layout, which ``decks-3`` could not
 finish. The times are those of each deck's log, from its command file to its
 report.
+
+``decks-11`` then took rev A's GDS of ``signoff-9`` (SHA-256 f1cd07d6...8e8f)
+alone, while the machine ran only the patch flow and CI beside it. Every deck
+ran to its end without a marker, extra deck 0 in 130.7 minutes and extra
+deck 4 in 114.7:
+
+.. code-block:: none
+
+   f1cd07d6a3a8da916057598eaf0880243edce5308c7bd2807653b48289578e8f  build/flow/final.gds
+   PASS  drc          3 of 3 items passed, 8490 s
+   decks: ife took 141 minutes, exit 0
+
+Every level of release 1.2 has now been through the main deck and all six
+extra decks on the GDS file of its own sign-off run.

@@ -83,3 +83,4 @@ decks-10,de007d0,full DRC decks on signoff-9's rev B GDS,,,,,0,,make decks-ife_r
 m4-1,4e3ea98,trial: patch-12 routed again with the patch nets kept to Metal2-Metal4,,,,,0,,make route-patch route-patch-check PATCH_SIGNAL_LAYERS=Metal2-Metal4 on signoff-9's patched DEF of each stepping (not the release flow): 0 router markers; DEF comparison PASS; no Metal5 or Via4 shape added but 7 Metal5 and 3 Via4 polygons removed in A1 (22 and 9 in B1) from net31838 and net22167 routed again in full; masks changed still 9; timing not reported
 route-check-bad-1,b905a98,patch route read-back seen to fail on a bad input,,,,,,,make route-patch-check-bad on m4-1's rev A1 DEF: wiring of patch net _009430_ removed; read-back FAIL (2 pins and no wire) as it must
 stepping-rebuild-1,4d7fc71,stepping flow at the later commits,,,,,,,make stepping-a1 stepping-b1 in the working checkout on its rev A and rev B databases (equal to release 1.1's): 37 min exit 0; cones proof 43046 sinks proved; final.def and final.v of rev A1 and rev B1 byte-equal to signoff-9's; B1 worst transition at a patch pin 0.720 ns
+decks-11,de007d0,full DRC decks on signoff-9's rev A GDS,,,,,0,,make decks-ife in signoff-9's checkout (GDS SHA-256 f1cd07d6...8e8f) with no sign-off beside it: main deck and all six extra decks 0 markers; extra 0 131 min and extra 4 115 min; 141 min; drc PASS

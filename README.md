@@ -53,9 +53,10 @@ with the trials patch-1 to patch-12.
 levels one after the other (`release-9`, 108 minutes, exit 0): `ife` SIGNOFF
 PASS (30 passed), `ife_revb`, `ife_a1` and `ife_b1` SIGNOFF PASS (31 passed
 each). The main deck and all six extra decks found 0 markers on
-`signoff-9`'s own GDS files of rev A1 (`decks-8`, 138 minutes), rev B1
-(`decks-9`, 136 minutes) and rev B (`decks-10`, 135 minutes, the first run of
-extra deck 0 on rev B's layout to finish). The hand-off views of all four
+`signoff-9`'s own GDS files of rev A (`decks-11`, 141 minutes), rev B
+(`decks-10`, 135 minutes, the first run of extra deck 0 on rev B's layout to
+finish), rev A1 (`decks-8`, 138 minutes) and rev B1 (`decks-9`, 136
+minutes). The hand-off views of all four
 levels were built from `signoff-9`'s databases in its checkout (`handoff-9`
 for the steppings, whose targets of `flow/handoff.mk` came after de007d0 and
 were given on the command line, and `handoff-10` for rev A and rev B), and
@@ -105,7 +106,7 @@ made from rev A's routed database by the ECO in `eco/`, with the
 specification's tighter hold uncertainty and transition limit. Every figure
 in this table comes from run `signoff-8` (commit 8308218), for each revision
 on its own database, except the full DRC decks, which ran on the GDS files of
-`signoff-7` (rev A) and `signoff-9` (rev B).
+`signoff-7` and `signoff-9`.
 
 | Target | Required | Rev A | Rev B |
 | --- | --- | --- | --- |
@@ -129,7 +130,7 @@ on its own database, except the full DRC decks, which ran on the GDS files of
 | Static IR drop | 3% per rail | 0.15% (1.76 mV) at 141.8 mW | 0.15% (1.77 mV) at 141.8 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below) | same RTL |
-| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on this GDS (`decks-2`) | clean in sign-off; main and all six extra decks clean on `signoff-9`'s GDS, which equals release 1.1's but for header dates (`decks-10`); on `signoff-7`'s, extra deck 0 did not finish (`decks-3`) |
+| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks clean on `signoff-7`'s GDS (`decks-2`) and on `signoff-9`'s, both equal to this one but for header dates (`decks-11`) | clean in sign-off; main and all six extra decks clean on `signoff-9`'s GDS, which equals release 1.1's but for header dates (`decks-10`); on `signoff-7`'s, extra deck 0 did not finish (`decks-3`) |
 | Cells | about 32,000 | 65,086 logic cells and 13,358 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
 ### Targets of the steppings
@@ -168,8 +169,8 @@ and the release run in `runs/25_release.rst`.
 Closed: the steppings' specification, patches and patch flow, the
 sign-off of all four levels from one clean checkout (release 1.2, `signoff-9`
 at de007d0) with the release bars, the full DRC decks on the GDS files of
-rev B, rev A1 and rev B1 from that run and the hand-off views of all four
-levels from its databases, the ECO's guard on the spare cells, the new patch guard and,
+all four levels from that run and the hand-off views of all four levels from
+its databases, the ECO's guard on the spare cells, the new patch guard and,
 after release 1.2, the patch flow's proof that every register, clock gate,
 macro input and output port that it leaves alone is unchanged (the patch it
 gives is byte for byte release 1.2's, run `cones-proof-1`), each seen to fail
