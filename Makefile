@@ -26,12 +26,17 @@ function:
 xcheck-netlist: flow-synth
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_BUILD)/synth.v
 
+# Rev B's constraints held to its limits on the synthesized netlist
+.PHONY: revb-early
+revb-early: flow-synth
+	$(SIGNOFF) run signoff/ife_revb.toml --early $(FLOW_BUILD)/synth.v
+
 # Checks of every landing
-test: model-check function formal ci-flow xcheck-netlist stepping-ci
+test: model-check function formal ci-flow xcheck-netlist revb-early
 
 # Rebuild to GDS and run the full sign-off, outside CI
-# The four levels run one after another, so that no two sign-offs are at DRC and LVS together, and every level runs
-# even when an earlier one fails a check. The run's time and peak memory go to build/signoff/run.txt.
+# The two levels run one after the other, so that no two sign-offs are at DRC and LVS together, and rev B runs
+# even when rev A fails a check. The run's time and peak memory go to build/signoff/run.txt.
 signoff:
 	scripts/measure build/signoff/run.txt $(MAKE) signoff-levels
 
@@ -40,17 +45,12 @@ signoff-levels:
 	failed=""; \
 	$(MAKE) signoff-flow || failed="$$failed rev-A"; \
 	$(MAKE) signoff-revb || failed="$$failed rev-B"; \
-	$(MAKE) signoff-a1 || failed="$$failed rev-A1"; \
-	$(MAKE) signoff-b1 || failed="$$failed rev-B1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 include flow/flow.mk
 include formal/Makefile
 include scripts/checks.mk
 include eco/eco.mk
-include eco/stepping.mk
 include flow/handoff.mk
 include flow/release.mk
 include flow/model_compare.mk
-include eco/route_patch.mk
-include eco/patch.mk

@@ -51,7 +51,8 @@
       "+test=cfg_reset +seed=5",
       "+test=both_resets +seed=6",
       "+test=both_resets +seed=7",
-      "+test=features"
+      "+test=features",
+      "+test=line_error"
     ]
   },
   "spec": "doc/plan.rst",

@@ -69,8 +69,8 @@ set_output_delay {*}$core_edge -max 2.353 $scan_data_out
 set_output_delay {*}$core_edge -min 0.0 $scan_data_out
 
 # Resets
-# Both resets are asserted asynchronously and reach only the first flops of their synchronizers while test_mode
-# is 0. Bound the port to those pins at 5 ns, within half a core_clk cycle, and drop the hold check, which an
-# asynchronous input cannot meet by construction.
+# Both resets are asserted asynchronously and, while test_mode is 0, clear both flops of their synchronizers
+# directly from the pin. Bound the port to the clear pins of both stages at 5 ns, within half a core_clk cycle,
+# and drop the hold check, which an asynchronous input cannot meet by construction.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -122,7 +122,8 @@ eco-correlation:
 
 # Sign-off of rev B and its own checks
 # As for rev A, every check runs even when an earlier one fails, and the target fails at the end if any did. Hold
-# cells are the buffers and delay cells that rev A does not have.
+# cells are rev A's hold and delay cells and every buffer and delay cell that rev A does not have, and the hold-share
+# report gives the ECO's own apart.
 signoff-revb:
 	$(MAKE) eco
 	failed=""; \

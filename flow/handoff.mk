@@ -2,7 +2,7 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= $(FLOW_THREADS)
-HANDOFF_REVISIONS := reva revb a1 b1
+HANDOFF_REVISIONS := reva revb
 HANDOFF_SPEF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # Rev A inputs
@@ -16,16 +16,6 @@ HANDOFF_BUILD_revb ?= build/revb
 HANDOFF_PARASITICS_revb ?= build/signoff/ife_revb/parasitics
 HANDOFF_SDC_revb_func ?= eco/ife_revb_func.sdc
 HANDOFF_SDC_revb_shift ?= eco/ife_revb_shift.sdc
-
-# Rev A1 and rev B1, the metal-only steppings, with the constraints of their base revision
-HANDOFF_BUILD_a1 ?= build/a1
-HANDOFF_PARASITICS_a1 ?= build/signoff/ife_a1/parasitics
-HANDOFF_SDC_a1_func ?= constraints/ife_func.sdc
-HANDOFF_SDC_a1_shift ?= constraints/ife_shift.sdc
-HANDOFF_BUILD_b1 ?= build/b1
-HANDOFF_PARASITICS_b1 ?= build/signoff/ife_b1/parasitics
-HANDOFF_SDC_b1_func ?= eco/ife_revb_func.sdc
-HANDOFF_SDC_b1_shift ?= eco/ife_revb_shift.sdc
 
 # Run OpenROAD once, given the revision, log name, script and extra environment
 handoff_openroad = cd $(FLOW_PROJECT) && HANDOFF_REVISION=$(1) HANDOFF_BUILD=$(HANDOFF_BUILD_$(1)) \

@@ -1,13 +1,13 @@
 # Release bars and full DRC decks
 
 RELEASE_OUT ?= build/signoff
-DECKS_REVISIONS := ife ife_revb ife_a1 ife_b1
-RELEASE_LEVELS := ife ife_revb ife_a1 ife_b1
+DECKS_REVISIONS := ife ife_revb
+RELEASE_LEVELS := ife ife_revb
 
 .PHONY: release decks $(DECKS_REVISIONS:%=decks-%)
 
 # Apply the release bars to every level
-# Run after make signoff in the same checkout, which builds and records the four levels. The runs go one after
+# Run after make signoff in the same checkout, which builds and records both levels. The runs go one after
 # the other, since two sign-off runs side by side at their DRC and LVS steps can exceed the machine's memory.
 release:
 	failed=""; \

@@ -15,7 +15,8 @@ module ife_regs_props (
   input logic        s_axil_rready,
   input logic        event_frame_done,
   input logic        event_frame_error,
-  input logic        event_loaded
+  input logic        event_loaded,
+  input logic        event_line_error
 );
 
   logic        s_axil_awready;

@@ -11,7 +11,8 @@ module ife_shadow_props (
   input logic        reg_commit,
   input logic        frame_start,
   input logic        frame_done,
-  input logic        frame_error
+  input logic        frame_error,
+  input logic        line_error
 );
 
   logic [10:0] shadow_width;
@@ -21,6 +22,7 @@ module ife_shadow_props (
   logic        event_frame_done;
   logic        event_frame_error;
   logic        event_loaded;
+  logic        event_line_error;
 
   ife_shadow u_shadow (.*);
 
@@ -36,9 +38,9 @@ module ife_shadow_props (
   logic       clock_rose;
   logic       shadow_stable;
   logic [37:0] shadow_last;
-  logic [2:0] events;
-  logic [2:0] events_before;
-  logic [2:0] events_before_that;
+  logic [3:0] events;
+  logic [3:0] events_before;
+  logic [3:0] events_before_that;
   logic [1:0] edges_out_of_reset = 2'd0;
   logic       first_frame = 1'b1;
   logic       load_due;
@@ -63,7 +65,7 @@ module ife_shadow_props (
   end
 
   // Record the events after the last three edges
-  assign events = {event_loaded, event_frame_error, event_frame_done};
+  assign events = {event_line_error, event_loaded, event_frame_error, event_frame_done};
 
   always @(posedge core_clk) begin
     events_before      <= events;
@@ -112,8 +114,8 @@ module ife_shadow_props (
 
       // Keep every event pulse exactly two cycles long
       if (edges_out_of_reset == 2'd3 && data_rst_n) begin
-        assert ((~events_before_that & events_before & ~events) == 3'b000);
-        assert ((events_before_that & events_before & events) == 3'b000);
+        assert ((~events_before_that & events_before & ~events) == 4'b0000);
+        assert ((events_before_that & events_before & events) == 4'b0000);
       end
 
       // Reach a load and merged events

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Test case generator
 
+import argparse
 import os
 import shutil
 import sys
@@ -170,6 +171,54 @@ def random_frame(noise, width, height, kind):
     return luma, nir, noise.integers(0, 255, shape)
 
 
+def line_beats(width, height, dropped=(), high=(), low=(), user=()):
+    """(tuser, tlast) of the dropped beats, with the given tlast values, and then of one
+    frame whose tlast is forced high at the (row, column) places in high and low at
+    those in low, with tuser also high at those in user."""
+    beats = [(0, last) for last in dropped]
+    for row in range(height):
+        for column in range(width):
+            place = (row, column)
+            tlast = int(column == width - 1)
+            if place in high:
+                tlast = 1
+            if place in low:
+                tlast = 0
+            beats.append((int(place == (0, 0) or place in user), tlast))
+    return beats
+
+
+# Streams of the line_error case, one a frame
+# Events that do not merge into one pulse stand at least 20 cycles apart, so
+# that the testbench can clear the status bit between them.
+LINE_STREAMS = (
+    ("tlast on the first beat, early by one on the first line, late by one on line 3, "
+     "an extra tlast in line 6, missing on line 10 and on the last beat",
+     32, 16, dict(high={(0, 0), (0, 30), (4, 0), (6, 9)}, low={(0, 31), (3, 31), (10, 31), (15, 31)})),
+    ("late by one on the first line, early by one on line 7, tuser with tlast in line 12",
+     32, 16, dict(high={(1, 0), (7, 30), (12, 5)}, low={(0, 31), (7, 31)}, user={(12, 5)})),
+    ("missing on the first line, late by three on line 8",
+     40, 16, dict(high={(9, 2)}, low={(0, 39), (8, 39)})),
+    ("no line error: three dropped beats, one with tlast, tuser in line 4 and with the "
+     "right tlast in line 9",
+     32, 16, dict(dropped=(0, 1, 0), user={(4, 9), (9, 31)})),
+    ("both kinds: a dropped beat, tuser in line 3, an extra tlast in line 6, missing on line 11",
+     32, 16, dict(dropped=(1,), high={(6, 20)}, low={(11, 31)}, user={(3, 7)})),
+)
+
+
+def line_error_case():
+    """Frames and beats of the line_error case."""
+    noise = Noise(707)
+    frames = []
+    streams = []
+    for index, (_, width, height, changes) in enumerate(LINE_STREAMS):
+        luma, nir, chroma = scene(width, height, 170 * index + 40, noise)
+        frames.append((DEFAULT_GAINS, luma, nir, chroma, None))
+        streams.append(line_beats(width, height, **changes))
+    return frames, streams
+
+
 def build_cases():
     """Return name, coverage and frames (width, height, gains, Y, N, C, spare bits)."""
     cases = []
@@ -223,6 +272,11 @@ def build_cases():
     cases.append(("identity", "Y equal to N, so ``F`` must equal ``Y``, and ``C'`` must equal "
                   "``C`` in every pair.",
                   [(DEFAULT_GAINS, luma, luma.copy(), chroma, None)]))
+
+    frames, _ = line_error_case()
+    cases.append(("line_error", "Lines of the wrong length on the first and later lines, tlast "
+                  "on a first beat, dropped beats and tuser inside a frame, with the beats "
+                  "and flags in ``beats.txt``.", frames))
     return cases
 
 
@@ -248,6 +302,21 @@ def write_case(name, frames):
         ife_model.write_hex(folder / f"expected_l{levels}.hex", outputs, 6)
 
 
+def write_beats(name, frames, streams):
+    """Write one line a beat: tuser, tlast, pixel, LINE_ERROR and FRAME_ERROR."""
+    lines = []
+    for (label, _, _, _), (_, luma, _, _, _), beats in zip(LINE_STREAMS, frames, streams):
+        height, width = luma.shape
+        print(f"  {width} x {height}: {label}")
+        pixel, line_error, frame_error = ife_model.input_flags(width, height, beats)
+        if sum(pixel) != width * height:
+            raise ValueError(f"{name}: a stream holds {sum(pixel)} pixels, its frame {width * height}")
+        for (tuser, tlast), flags in zip(beats, zip(pixel, line_error, frame_error)):
+            lines.append(" ".join(str(int(value)) for value in (tuser, tlast) + flags))
+        print(f"    {len(beats)} beats, {sum(line_error)} set LINE_ERROR, {sum(frame_error)} set FRAME_ERROR")
+    (CASES / name / "beats.txt").write_text("\n".join(lines) + "\n")
+
+
 def write_readme(cases):
     lines = [
         "Test cases",
@@ -258,7 +327,9 @@ def write_readme(cases):
         "``params.txt`` (one line a frame: ``W H GAIN_MIN GAIN_MAX`` in decimal),",
         "``input.hex`` (one 32-bit input word a pixel, frames back to back) and",
         "``expected_l3.hex`` and ``expected_l2.hex`` (one 24-bit output word a pixel for",
-        "``LEVELS`` 3 and 2).",
+        "``LEVELS`` 3 and 2). ``line_error`` also holds ``beats.txt``, one line a beat",
+        "that the engine accepts: ``tuser``, ``tlast``, whether it is a pixel, and whether",
+        "it sets ``LINE_ERROR`` and ``FRAME_ERROR``, from ``input_flags`` of the model.",
         "",
     ]
     rows = []
@@ -278,16 +349,27 @@ def write_readme(cases):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Writes the test cases from fixed seeds.")
+    parser.add_argument("names", nargs="*", help="cases to write, every case when none is named")
+    arguments = parser.parse_args()
     cases = build_cases()
+    unknown = sorted(set(arguments.names) - {name for name, _, _ in cases})
+    if unknown:
+        raise ValueError(f"no case named {', '.join(unknown)}")
+    chosen = [case for case in cases if not arguments.names or case[0] in arguments.names]
+
     CASES.mkdir(parents=True, exist_ok=True)
-    for name, _, frames in cases:
+    for name, _, frames in chosen:
         sizes = ", ".join(f"{luma.shape[1]} x {luma.shape[0]}" for _, luma, _, _, _ in frames)
         pixels = sum(luma.size for _, luma, _, _, _ in frames)
         count = f"{len(frames)} frame" + ("s" if len(frames) > 1 else "")
         print(f"case {name}: {count} ({sizes}), {pixels} pixels")
         write_case(name, frames)
+        if name == "line_error":
+            line_frames, streams = line_error_case()
+            write_beats(name, line_frames, streams)
     write_readme(cases)
-    print(f"wrote {len(cases)} cases to {CASES}")
+    print(f"wrote {len(chosen)} of {len(cases)} cases to {CASES}")
     return 0
 
 

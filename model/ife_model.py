@@ -243,6 +243,45 @@ def pack_output(fused, chroma_out):
     return fused | (chroma_out << 10)
 
 
+def input_flags(width, height, beats):
+    """Return, for every accepted beat, whether it is a pixel and whether it sets
+    LINE_ERROR and FRAME_ERROR.
+
+    beats holds (tuser, tlast) of each beat that the engine accepts, in order,
+    starting while the engine waits for a start of frame. A frame starts on a
+    beat with tuser high and takes exactly width x height beats.
+    """
+    pixel = []
+    line_error = []
+    frame_error = []
+    column = 0
+    taken = 0
+    in_frame = False
+    for tuser, tlast in beats:
+
+        # dropped ahead of a start of frame
+        if not in_frame and not tuser:
+            pixel.append(False)
+            line_error.append(False)
+            frame_error.append(True)
+            continue
+        if not in_frame:
+            in_frame = True
+            column = 0
+            taken = 0
+
+        # a pixel of the frame
+        wrong_length = bool(tlast) != (column == width - 1)
+        pixel.append(True)
+        line_error.append(wrong_length)
+        frame_error.append(wrong_length or (bool(tuser) and taken > 0))
+        taken += 1
+        column = (column + 1) % width
+        if taken == width * height:
+            in_frame = False
+    return pixel, line_error, frame_error
+
+
 def read_hex(path):
     text = Path(path).read_text().split()
     return np.array([int(word, 16) for word in text], dtype=np.int64)

@@ -375,6 +375,69 @@ def check_formats(model):
             check(f"{name}, LEVELS {levels}", good)
 
 
+def flagged(flags):
+    return [index for index, flag in enumerate(flags) if flag]
+
+
+def check_input_flags(model):
+    print("line and frame errors")
+    width, height = 4, 2
+    line = [0, 0, 0, 1]
+
+    # (name, beats as (tuser, tlast), dropped beats, LINE_ERROR beats, FRAME_ERROR beats)
+    cases = [
+        ("clean frame", [(1, 0), (0, 0), (0, 0), (0, 1)] + [(0, last) for last in line], [], [], []),
+        ("tlast on the first beat", [(1, 1), (0, 0), (0, 0), (0, 1)] + [(0, last) for last in line], [], [0], [0]),
+        ("early on the first line", [(1, 0), (0, 0), (0, 1), (0, 0)] + [(0, last) for last in line], [], [2, 3], [2, 3]),
+        ("late on the first line", [(1, 0), (0, 0), (0, 0), (0, 0), (0, 1), (0, 0), (0, 0), (0, 1)], [], [3, 4], [3, 4]),
+        ("missing on the last line", [(1, 0), (0, 0), (0, 0), (0, 1), (0, 0), (0, 0), (0, 0), (0, 0)], [], [7], [7]),
+        ("extra tlast in a later line", [(1, 0), (0, 0), (0, 0), (0, 1), (0, 0), (0, 1), (0, 0), (0, 1)], [], [5], [5]),
+        ("tuser inside the frame", [(1, 0), (0, 0), (0, 0), (0, 1), (0, 0), (1, 0), (0, 0), (0, 1)], [], [], [5]),
+        ("tuser with the right tlast", [(1, 0), (0, 0), (0, 0), (0, 1), (0, 0), (0, 0), (0, 0), (1, 1)], [], [], [7]),
+        ("tuser with a wrong tlast", [(1, 0), (0, 0), (0, 0), (0, 1), (0, 0), (1, 1), (0, 0), (0, 1)], [], [5], [5]),
+        ("dropped beats, one with tlast", [(0, 0), (0, 1), (1, 0), (0, 0), (0, 0), (0, 1)] + [(0, last) for last in line],
+         [0, 1], [], [0, 1]),
+    ]
+    for name, beats, dropped, line_expected, frame_expected in cases:
+        pixel, line_error, frame_error = model.input_flags(width, height, beats)
+        good = (len(pixel) == len(beats) and [index for index, one in enumerate(pixel) if not one] == dropped
+                and flagged(line_error) == line_expected and flagged(frame_error) == frame_expected)
+        check(name, good, f"got dropped {[i for i, one in enumerate(pixel) if not one]}, "
+              f"LINE_ERROR {flagged(line_error)}, FRAME_ERROR {flagged(frame_error)}")
+
+    # two frames with a dropped beat between them, the second missing its first tlast
+    first = [(1, 0), (0, 0), (0, 0), (0, 1)] + [(0, last) for last in line]
+    second = [(1, 0), (0, 0), (0, 0), (0, 0)] + [(0, last) for last in line]
+    pixel, line_error, frame_error = model.input_flags(width, height, first + [(0, 1)] + second)
+    check("two frames and a dropped beat between them",
+          flagged([not one for one in pixel]) == [8] and flagged(line_error) == [12] and flagged(frame_error) == [8, 12],
+          f"got LINE_ERROR {flagged(line_error)}, FRAME_ERROR {flagged(frame_error)}")
+
+    # a full-size line pattern sets nothing
+    width, height = 1280, 4
+    beats = [(int(index == 0), int(index % width == width - 1)) for index in range(width * height)]
+    pixel, line_error, frame_error = model.input_flags(width, height, beats)
+    check("clean 1280 x 4 frame", all(pixel) and not any(line_error) and not any(frame_error))
+
+
+def check_beats(folder, model):
+    """Recompute the flags of beats.txt from its tuser and tlast columns."""
+    rows = [[int(field) for field in line.split()] for line in (folder / "beats.txt").read_text().splitlines()]
+    start = 0
+    good = True
+    for width, height, _, _ in model.read_params(folder / "params.txt"):
+        end = start
+        pixels = 0
+        while end < len(rows) and pixels < width * height:
+            pixels += rows[end][2]
+            end += 1
+        beats = [(row[0], row[1]) for row in rows[start:end]]
+        flags = list(zip(*model.input_flags(width, height, beats)))
+        good = good and pixels == width * height and flags == [tuple(bool(value) for value in row[2:]) for row in rows[start:end]]
+        start = end
+    check(f"{folder.name} beats.txt matches input_flags", good and start == len(rows))
+
+
 def check_cases(model):
     print("case files")
     folders = sorted(path.parent for path in (ROOT / "tests" / "cases").glob("*/params.txt"))
@@ -385,6 +448,8 @@ def check_cases(model):
             expected = model.read_hex(folder / f"expected_l{levels}.hex")
             check(f"{folder.name} LEVELS {levels} matches expected_l{levels}.hex",
                   np.array_equal(words, expected))
+        if (folder / "beats.txt").exists():
+            check_beats(folder, model)
 
 
 def main():
@@ -396,7 +461,7 @@ def main():
     model = load_model(arguments.model)
 
     for group in (check_exposure, check_reduce, check_expand, check_weights, check_flat,
-                  check_identity, check_chroma, check_formats, check_direct, check_cases):
+                  check_identity, check_chroma, check_formats, check_direct, check_input_flags, check_cases):
         try:
             group(model)
         except Exception as error:

@@ -14,6 +14,7 @@ module ife_axis_in (
   input  logic        input_pop,
   output logic        frame_start,
   output logic        frame_error,
+  output logic        line_error,
   output logic [3:0]  input_count,
   output logic        input_push,
   output logic [27:0] head
@@ -41,10 +42,12 @@ module ife_axis_in (
   logic [10:0]       row_next;
   logic              last_beat;
   logic              error_now;
+  logic              line_error_now;
   logic [DEPTH-1:0][27:0] storage;
   logic [2:0]        write_pointer;
   logic [2:0]        read_pointer;
   logic [3:0]        count_next;
+  logic              taken;
   logic              space;
   logic              final_next;
   logic              ready_next;
@@ -76,6 +79,7 @@ module ife_axis_in (
     input_push  = 1'b0;
     frame_start = 1'b0;
     error_now   = 1'b0;
+    line_error_now = 1'b0;
     column_next = column;
     row_next    = row;
     case (state)
@@ -85,6 +89,7 @@ module ife_axis_in (
             frame_start = 1'b1;
             input_push  = 1'b1;
             error_now   = last_port;
+            line_error_now = last_port;
             column_next = 11'd1;
             row_next    = 11'd0;
             state_next  = FRAME;
@@ -97,6 +102,7 @@ module ife_axis_in (
         if (beat) begin
           input_push  = 1'b1;
           error_now   = user_port | (last_port != (column == width - 11'd1));
+          line_error_now = last_port != (column == width - 11'd1);
           column_next = (column == width - 11'd1) ? 11'd0 : column + 11'd1;
           row_next    = (column == width - 11'd1) ? row + 11'd1 : row;
           if (last_beat) begin
@@ -114,15 +120,23 @@ module ife_axis_in (
 
   // Keep room for every beat that may still be in flight
   // Eight entries cover the start of a frame, where the first beats arrive
-  // while the sequencer is still warming up.
+  // while the sequencer is still warming up. The ready stands for a beat in
+  // flight here, which can lower it only when seven beats wait, so only while
+  // the engine is stalled or at the end of a row.
   assign count_next = 4'(input_count) + 4'(input_push) - 4'(input_pop);
   assign space      = (count_next + 4'(s_axis_tready) + 4'd1) <= 4'(DEPTH);
   assign final_next = (row_next == height - 11'd1) & (column_next == width - 11'd1);
 
+  // Take no beat after the frame's last one
+  // The port is registered, so a beat taken on this edge is counted on the
+  // next one. The handshake, not the ready alone, tells that the last beat is
+  // taken, so that the ready stays high through idle cycles before it.
+  assign taken = s_axis_tvalid & s_axis_tready;
+
   always_comb begin
     case (state_next)
       WAIT:    ready_next = 1'b1;
-      FRAME:   ready_next = space & ~(final_next & s_axis_tready);
+      FRAME:   ready_next = space & ~(final_next & taken);
       default: ready_next = 1'b0;
     endcase
   end
@@ -132,6 +146,7 @@ module ife_axis_in (
       state         <= WAIT;
       s_axis_tready <= 1'b0;
       frame_error   <= 1'b0;
+      line_error    <= 1'b0;
       column        <= 11'd0;
       row           <= 11'd0;
       input_count   <= 4'd0;
@@ -141,6 +156,7 @@ module ife_axis_in (
       state         <= state_next;
       s_axis_tready <= ready_next;
       frame_error   <= error_now;
+      line_error    <= line_error_now;
       column        <= column_next;
       row           <= row_next;
       input_count   <= count_next;

@@ -34,7 +34,8 @@ module ife_regs #(
   output logic        reg_commit,
   input  logic        event_frame_done,
   input  logic        event_frame_error,
-  input  logic        event_loaded
+  input  logic        event_loaded,
+  input  logic        event_line_error
 );
 
   logic cfg_data_rst_n;
@@ -91,10 +92,10 @@ module ife_regs #(
   logic [10:0] height_rounded;
   logic [10:0] width_limited;
   logic [10:0] height_limited;
-  logic [1:0]  irq_enable;
-  logic [1:0]  irq_status;
-  logic [1:0]  irq_status_next;
-  logic [1:0]  irq_enable_next;
+  logic [2:0]  irq_enable;
+  logic [2:0]  irq_status;
+  logic [2:0]  irq_status_next;
+  logic [2:0]  irq_enable_next;
   logic [15:0] frame_count;
   logic        size_clk;
   logic        gain_clk;
@@ -149,8 +150,8 @@ module ife_regs #(
       INDEX_CONTROL:     read_value = {31'd0, reg_commit};
       INDEX_FRAME_SIZE:  read_value = {5'd0, reg_height, 5'd0, reg_width};
       INDEX_CHROMA_GAIN: read_value = {16'd0, reg_gain_max, reg_gain_min};
-      INDEX_IRQ_STATUS:  read_value = {30'd0, irq_status};
-      INDEX_IRQ_ENABLE:  read_value = {30'd0, irq_enable};
+      INDEX_IRQ_STATUS:  read_value = {29'd0, irq_status};
+      INDEX_IRQ_ENABLE:  read_value = {29'd0, irq_enable};
       INDEX_FRAME_COUNT: read_value = {16'd0, frame_count};
       INDEX_INFO:        read_value = INFO_VALUE;
       default:           read_value = 32'd0;
@@ -258,14 +259,14 @@ module ife_regs #(
   end
 
   // Status, an event sets it before a write clears it
-  assign irq_status_next = (irq_status & ~({2{status_clear}} & s_axil_wdata[1:0]))
-                         | {event_frame_error, event_frame_done};
-  assign irq_enable_next = enable_write ? s_axil_wdata[1:0] : irq_enable;
+  assign irq_status_next = (irq_status & ~({3{status_clear}} & s_axil_wdata[2:0]))
+                         | {event_line_error, event_frame_error, event_frame_done};
+  assign irq_enable_next = enable_write ? s_axil_wdata[2:0] : irq_enable;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
-      irq_status  <= 2'b00;
-      irq_enable  <= 2'b00;
+      irq_status  <= 3'b000;
+      irq_enable  <= 3'b000;
       frame_count <= 16'd0;
     end else begin
       irq_status  <= irq_status_next;

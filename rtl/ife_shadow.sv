@@ -13,6 +13,7 @@ module ife_shadow (
   input  logic        frame_start,
   input  logic        frame_done,
   input  logic        frame_error,
+  input  logic        line_error,
 
   output logic [10:0] shadow_width,
   output logic [10:0] shadow_height,
@@ -20,6 +21,7 @@ module ife_shadow (
   output logic [7:0]  shadow_gain_max,
   output logic        event_frame_done,
   output logic        event_frame_error,
+  output logic        event_line_error,
   output logic        event_loaded
 );
 
@@ -41,10 +43,10 @@ module ife_shadow (
   logic       first_frame;
   logic       load;
   logic       shadow_clk;
-  logic [2:0] event_in;
-  logic [2:0] event_start;
-  logic [2:0] pulse;
-  logic [2:0] pulse_first;
+  logic [3:0] event_in;
+  logic [3:0] event_start;
+  logic [3:0] pulse;
+  logic [3:0] pulse_first;
 
   // Load at a start of frame
   assign load = frame_start & (reg_commit | first_frame);
@@ -83,13 +85,13 @@ module ife_shadow (
   // Stretch events to two cycles
   // An event while its own pulse is high merges into that pulse, so every
   // pulse is exactly two cycles long and meets exactly one cfg_clk edge.
-  assign event_in    = {load, frame_error, frame_done};
+  assign event_in    = {line_error, load, frame_error, frame_done};
   assign event_start = event_in & ~pulse;
 
   always_ff @(posedge core_clk) begin
     if (!core_data_rst_n) begin
-      pulse       <= 3'b000;
-      pulse_first <= 3'b000;
+      pulse       <= 4'b0000;
+      pulse_first <= 4'b0000;
     end else begin
       pulse       <= event_start | pulse_first;
       pulse_first <= event_start;
@@ -99,5 +101,6 @@ module ife_shadow (
   assign event_frame_done  = pulse[0];
   assign event_frame_error = pulse[1];
   assign event_loaded      = pulse[2];
+  assign event_line_error  = pulse[3];
 
 endmodule

@@ -56,6 +56,7 @@ module ife_top #(
   logic        reg_commit;
   logic        event_frame_done;
   logic        event_frame_error;
+  logic        event_line_error;
   logic        event_loaded;
   logic [10:0] width;
   logic [10:0] height;
@@ -63,6 +64,7 @@ module ife_top #(
   logic [7:0]  gain_max;
   logic        frame_start;
   logic        frame_error;
+  logic        line_error;
   logic        frame_done;
   logic [3:0]  input_count;
   logic        input_push;
@@ -143,7 +145,8 @@ module ife_top #(
     .reg_commit        (reg_commit),
     .event_frame_done  (event_frame_done),
     .event_frame_error (event_frame_error),
-    .event_loaded      (event_loaded)
+    .event_loaded      (event_loaded),
+    .event_line_error  (event_line_error)
   );
 
   ife_shadow u_shadow (
@@ -158,13 +161,15 @@ module ife_top #(
     .frame_start       (frame_start),
     .frame_done        (frame_done),
     .frame_error       (frame_error),
+    .line_error        (line_error),
     .shadow_width      (width),
     .shadow_height     (height),
     .shadow_gain_min   (gain_min),
     .shadow_gain_max   (gain_max),
     .event_frame_done  (event_frame_done),
     .event_frame_error (event_frame_error),
-    .event_loaded      (event_loaded)
+    .event_loaded      (event_loaded),
+    .event_line_error  (event_line_error)
   );
 
   assign width_1 = width >> 1;
@@ -185,6 +190,7 @@ module ife_top #(
     .input_pop     (input_pop),
     .frame_start   (frame_start),
     .frame_error   (frame_error),
+    .line_error    (line_error),
     .input_count   (input_count),
     .input_push    (input_push),
     .head          (head)
