@@ -235,11 +235,12 @@ little hold repair.
 The macros' clock pins are taken off ``core_clk`` before the trees are built,
 and each is then driven by a branch of its own: a chain of ``sg13g2_buf_8``
 at most 400 um apart from a net of the ungated ``core_clk`` tree. The branch
-reaches the macro 1.05 ns before the earlier of two means, that of the
+reaches the macro 0.95 ns before the earlier of two means, that of the
 registers that drive the macro's inputs and that of all ``core_clk``
 registers, within 0.06 ns, with wires estimated from placement. Buffers are
-added at the macro end until it does. The target is the middle of the 0.9 to
-1.2 ns window of the clock report.
+added at the macro end until it does. The target is 0.1 ns below the middle of
+the 0.9 to 1.2 ns window of the clock report, since a target at the middle
+(1.05 ns) gave 1.189 ns after routing (``flow/settings.tcl``).
 The advance pays the read path and the macros' address and data hold without
 delay cells at their inputs. The branch leaves the tree where the arrival is
 early enough, which is 500 to 2,300 um from the macros because such nets lie
@@ -314,17 +315,17 @@ including file cannot turn back on. The target writes each GDS's SHA-256 and
 the wall time beside the report in ``build/signoff/``.
 
 ``make release``, after ``make signoff`` in the same checkout, applies the
-release bars to the four levels, one after the other, each with its own output
-folder (``build/signoff/ife_release`` and so on). Two sign-off runs side by
-side at their DRC and LVS steps can exceed 47 GB, so ``make signoff`` runs the
-levels ``ife``, ``ife_revb``, ``ife_a1`` and ``ife_b1`` one after the other and
-writes the run's time and peak memory to ``build/signoff/run.txt``.
+release bars to both levels, one after the other, each with its own output
+folder (``build/signoff/ife_release`` and ``build/signoff/ife_revb_release``).
+Two sign-off runs side by side at their DRC and LVS steps can exceed 47 GB, so
+``make signoff`` runs the levels ``ife`` and ``ife_revb`` one after the other
+and writes the run's time and peak memory to ``build/signoff/run.txt``.
 
 Metal-only change
 -----------------
 
-The steppings rev A1 and rev B1 are built by ``eco/patch.mk`` from the routed
-databases of rev A and rev B, in these steps:
+The steppings rev A1 and rev B1 of release 1.2 were built by ``eco/patch.mk``
+from the routed databases of rev A and rev B of release 1.1, in these steps:
 
 =====================  ==========================================================
 Target or file         Step
@@ -345,9 +346,12 @@ Target or file         Step
                        extraction
 =====================  ==========================================================
 
-``make stepping-a1`` and ``make stepping-b1`` run them, and ``make signoff-a1``
-and ``make signoff-b1`` add the sign-off and the project's checks, the patch
-guard included. Rev B1 reads rev A1's record and takes the same spares.
+The RTL now holds the change, so these make files are no longer included and
+run at commit 5ea0166 (``make stepping-a1``, ``make stepping-b1``,
+``make signoff-a1`` and ``make signoff-b1`` there). Rev B1 read rev A1's
+record and took the same spares. For a later metal-only fix on rev A or rev B
+as built now, the flow serves as the starting point: its patches and its check
+of the rebuilt databases name release 1.1's files.
 
 The patch route reads the DEF, not the database, because the router crashes on
 a database whose nets were made special. Every net that the patch does not

@@ -112,8 +112,9 @@ Hold each low for at least four cycles of its own clock, with that clock
 running. Either reset may be asserted alone. The interface description gives
 the effect of each reset and the outcome of a reset during a transfer.
 
-The constraints bound the path from each reset pin to the first stage of its
-synchronizer to 5 ns and drop its hold check, because an asynchronous input
+Each reset pin clears both stages of its synchronizer directly. The
+constraints bound the path from the pin to both stages to 5 ns and drop its
+hold check, because an asynchronous input
 cannot meet one. Drive the reset pins from your reset controller without a
 timing relation to either clock. In scan shift, ``test_mode`` bypasses the
 synchronizers, so the tester drives the resets directly and they are timed as

@@ -44,7 +44,8 @@ Once a frame has started, the engine accepts exactly ``W x H`` beats, row by
 row, with the ``W`` and ``H`` that were in effect at its first beat. It counts
 the beats itself. A beat whose ``s_axis_tlast`` is not high exactly on column
 ``W - 1``, or a later beat with ``s_axis_tuser`` high, sets ``FRAME_ERROR`` and
-is otherwise taken as an ordinary pixel.
+is otherwise taken as an ordinary pixel. A wrong ``s_axis_tlast`` also sets
+``LINE_ERROR`` (section Line errors).
 
 ``s_axis_tready`` can be low in a frame for three reasons:
 
@@ -103,8 +104,8 @@ Address     Name             Access   Fields
 ``0x00``    ``CONTROL``      RW       ``[0]`` ``COMMIT``: write 1 to request a shadow load; reads 1 while pending
 ``0x04``    ``FRAME_SIZE``   RW, S    ``[10:0]`` ``WIDTH``, ``[26:16]`` ``HEIGHT``
 ``0x08``    ``CHROMA_GAIN``  RW, S    ``[7:0]`` ``GAIN_MIN``, ``[15:8]`` ``GAIN_MAX``, six fraction bits
-``0x0C``    ``IRQ_STATUS``   RW1C     ``[0]`` ``FRAME_DONE``, ``[1]`` ``FRAME_ERROR``
-``0x10``    ``IRQ_ENABLE``   RW       ``[0]`` ``FRAME_DONE``, ``[1]`` ``FRAME_ERROR``
+``0x0C``    ``IRQ_STATUS``   RW1C     ``[0]`` ``FRAME_DONE``, ``[1]`` ``FRAME_ERROR``, ``[2]`` ``LINE_ERROR``
+``0x10``    ``IRQ_ENABLE``   RW       ``[0]`` ``FRAME_DONE``, ``[1]`` ``FRAME_ERROR``, ``[2]`` ``LINE_ERROR``
 ``0x14``    ``FRAME_COUNT``  RO       ``[15:0]`` frames completed since the register reset, wrapping
 ``0x18``    ``INFO``         RO       ``[3:0]`` ``LEVELS``, ``[11:8]`` ``D`` low 4 bits, ``[31:16]`` 0x1FE0
 ==========  ===============  =======  ===========================================
@@ -124,9 +125,11 @@ frame therefore never sees part of an update.
 
 The shadows load on the ``core_clk`` edge that follows the edge accepting the
 start-of-frame beat, and take the register values as they stand between those
-two edges. A register write whose handshake is on the accepting edge is
-therefore in the frame. ``COMMIT`` clears on the first ``cfg_clk`` edge after
-the load, and until then a write to a shadowed register is still refused.
+two edges, ``COMMIT`` included. A register write whose handshake is on the
+accepting edge is therefore in the frame, and so is a ``COMMIT`` written on
+that edge, which loads that frame. ``COMMIT`` clears on the first ``cfg_clk``
+edge after the load, whatever was written to it before that edge, and until
+then a write to a shadowed register is still refused.
 
 While ``COMMIT`` is set, a write to a shadowed register is not performed and is
 answered with ``SLVERR``. This keeps a second update from mixing with a pending
@@ -192,8 +195,12 @@ Frame done and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``FRAME_DONE`` is set when a frame's last output pixel has entered the output
-buffer. ``FRAME_ERROR`` is set by the input errors above. ``irq`` is high while
-``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``irq`` is a register that changes on
+buffer. The frame-done pulse starts on the ``core_clk`` edge after the one on
+which the last output pixel enters the output buffer. Without back-pressure,
+that is the edge from which the pixel is offered on ``m_axis_tdata``.
+``FRAME_ERROR`` is set by the input errors above, and ``LINE_ERROR`` by the
+line errors below. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+zero. ``irq`` is a register that changes on
 the same ``cfg_clk`` edge as the status or enable bit that causes the change.
 
 The engine passes each event to the register file as a pulse two ``core_clk``
@@ -201,15 +208,78 @@ cycles long, which exactly one ``cfg_clk`` edge samples, the first one after the
 pulse starts. The status bit is set and ``FRAME_COUNT`` counts on that edge. An
 event that occurs one or two ``core_clk`` cycles after the event that started a
 pulse of the same kind is merged into that pulse and counted once. In practice
-this merges runs of ``FRAME_ERROR`` events only, since two frames cannot
-complete so close together.
+this merges runs of ``FRAME_ERROR`` or ``LINE_ERROR`` events only, since two
+frames cannot complete so close together.
 
 When the engine sets a status bit on the same ``cfg_clk`` edge on which
 software clears it, the bit stays set.
 
-When software writes ``COMMIT`` as 1 on the same ``cfg_clk`` edge on which the
-engine loads the shadows and clears it, ``COMMIT`` stays set, and the next
-frame loads the shadows again.
+When software writes ``COMMIT`` as 1 on the ``cfg_clk`` edge on which a load
+clears it, ``COMMIT`` stays set, and the next frame loads the shadows again.
+
+Line errors
+-----------
+
+The engine counts the beats of a frame itself, from the start-of-frame beat
+at column 0 of line 0, with the ``W`` and ``H`` of that frame. Every beat of a
+frame, the start-of-frame beat included, whose ``s_axis_tlast`` is not high
+exactly on column ``W - 1`` sets ``LINE_ERROR``. Each such beat also sets
+``FRAME_ERROR``.
+
+=====================================================  ==================  ===============  ===============
+Beat                                                   ``s_axis_tlast``    ``LINE_ERROR``   ``FRAME_ERROR``
+=====================================================  ==================  ===============  ===============
+Column ``W - 1`` of a line                             high                no               no
+Column ``W - 1`` of a line                             low                 set              set
+Any other column, the start-of-frame beat included     high                set              set
+Any other column                                       low                 no               no
+Later beat of the frame with ``s_axis_tuser`` high     right               no               set
+Later beat of the frame with ``s_axis_tuser`` high     wrong               set              set
+Dropped while waiting for a start of frame             any                 no               set
+=====================================================  ==================  ===============  ===============
+
+A wrong ``s_axis_tlast`` does not move the count, so every later line is still
+judged from the start of frame, and the frame is still taken as exactly
+``W x H`` beats. The cases below apply alike to the first line (line 0) and to
+later lines. Line ``r`` is the line in error, and ``c`` a column below
+``W - 1``.
+
+=============================================  ===================================
+Source behaviour                               Beats that set ``LINE_ERROR``
+=============================================  ===================================
+Line ends early, with no tlast on column       ``(r, c)`` and ``(r, W - 1)``
+``W - 1`` and a tlast on ``(r, c)``
+Extra tlast on ``(r, c)``, and a tlast on      ``(r, c)``
+column ``W - 1``
+Line ends late, with no tlast on column        ``(r, W - 1)`` and ``(r + 1, c)``
+``W - 1`` and a tlast on ``(r + 1, c)``
+No tlast in line ``r``                         ``(r, W - 1)``
+No tlast on the last beat of the frame         ``(H - 1, W - 1)``
+tlast on the start-of-frame beat               ``(0, 0)``
+=============================================  ===================================
+
+Event timing
+~~~~~~~~~~~~
+
+``LINE_ERROR`` reaches the register file in the same way as ``FRAME_ERROR``,
+with the same latency. A beat that the port accepts on ``core_clk`` edge ``k``
+starts a pulse two ``core_clk`` cycles long on edge ``k + 2``, and the first
+``cfg_clk`` edge after that, edge ``k + 3`` or ``k + 4``, sets the status bit
+(and raises ``irq`` if bit 2 is enabled). A beat that sets ``LINE_ERROR`` one
+or two cycles after the beat that started a pulse is merged into that pulse,
+so an early tlast on column ``W - 2`` gives one event. Each kind of event has
+a pulse of its own, so ``FRAME_ERROR`` events are merged in the same way but
+never with ``LINE_ERROR`` ones.
+
+Software
+~~~~~~~~
+
+``LINE_ERROR`` means that the sensor's line length and the ``WIDTH`` in
+``FRAME_SIZE`` disagree. The engine still takes ``W x H`` beats for the
+frame, so its output is not a usable image. When you see the bit, either write
+the sensor's width to ``FRAME_SIZE`` and set ``COMMIT``, which applies from the
+next start of frame, or reprogram the sensor's timing when its width is not a
+legal ``WIDTH``. Then clear the bit and check the next frame.
 
 Resets
 ------
@@ -225,21 +295,29 @@ Reset              Effect
 ``core_rst_n``     Any frame in progress is abandoned, and its output is not completed.
                    ``s_axis_tready`` and ``m_axis_tvalid`` are low while the port is low
                    and up to the third ``core_clk`` rising edge after the port rises.
-                   Registers keep their values,
-                   and the shadows return to the register reset values. The engine then
-                   waits for a start-of-frame beat, which loads the shadows.
+                   Registers keep their values, ``IRQ_STATUS`` and ``IRQ_ENABLE``
+                   included, and the shadows return to the register reset values. Output
+                   pixels still held in the output buffer are dropped, even where
+                   ``FRAME_DONE`` is already set and ``FRAME_COUNT`` has counted their
+                   frame. Beats that the source goes on sending are dropped until the
+                   next start of frame, so they set ``FRAME_ERROR`` but not
+                   ``LINE_ERROR``. The engine then waits for a start-of-frame beat, which
+                   loads the shadows.
 ``cfg_rst_n``      Every register returns to its reset value. ``s_axil_awready``,
                    ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``,
                    ``s_axil_rvalid`` and ``irq`` are low while the reset is in effect. The
                    readies can rise no earlier than the third ``cfg_clk`` rising edge
-                   after the release. The engine finishes its frame with its shadow copies.
+                   after the release. The engine finishes its frame with its shadow copies
+                   and goes on checking it, so later line errors set ``LINE_ERROR`` again.
 =================  ======================================================================
 
 Each reset must be held low for at least four cycles of its own clock, with that
 clock running. This covers both synchronizer stages and the registers that are
 reset synchronously. The register data, ``COMMIT`` and the event pulses are
 reset synchronously, so a reset of one domain changes them only on an edge of
-its own clock.
+its own clock. The register data and ``COMMIT`` take their reset values on the
+second ``cfg_clk`` rising edge after ``cfg_rst_n`` falls, so a start of frame
+accepted before that edge loads the values from before the reset.
 
 A ``cfg_rst_n`` assertion drops a transfer under way. A response that is
 waiting is withdrawn at once and never given, so a bus master that is not reset
@@ -248,7 +326,9 @@ reset ends is served as a new transfer.
 
 An event that reaches the register file while ``cfg_rst_n`` is in effect is
 lost. A frame-done event that the engine raises in the cycle in which
-``core_rst_n`` is asserted may be seen or lost. Either outcome is correct. In the
+``core_rst_n`` is asserted may be seen or lost, and so may a ``FRAME_ERROR`` or
+``LINE_ERROR`` of a beat accepted less than two ``core_clk`` cycles before the
+``core_rst_n`` assertion. Either outcome is correct. In the
 same way, a ``core_rst_n`` assertion within two ``core_clk`` cycles after a
 shadow load may leave ``COMMIT`` set. The first frame after the reset then loads
 the shadows again and clears it.

@@ -17,8 +17,8 @@ whose first synthesis came nearer the planned 32,000 cells. That synthesis
 gave 67,752 logic cells at two levels and 105,727 at three, so the planned
 size was corrected to about 68,000 logic cells at ``LEVELS = 2``.
 
-The RTL is frozen at commit 17546f6, the last change to ``rtl/``, and the
-outline below was fixed from it. A later change to the RTL needs a reason from
+The RTL was frozen at commit 17546f6, and the outline below was fixed from
+it. A later change to the RTL needs a reason from
 a report, a review or a failing test, and names it in its commit.
 
 This document is the specification. The reference model in ``model/`` follows
@@ -197,7 +197,9 @@ output buffer has room for one more pixel, and it decides this from registered
 state alone. A stall therefore freezes every datapath flop through its clock
 gate, and nothing is lost or repeated.
 
-The start-of-frame beat starts tick ``(0, 0)``. After the last input beat the
+Tick ``(0, 0)`` starts four cycles after the edge that accepts the
+start-of-frame beat, and an output pixel leaves four cycles after its tick.
+After the last input beat the
 engine keeps ticking through the ``D`` flush rows until the last output pixel
 has entered the output buffer, then pulses frame done and waits for the next
 start of frame.
@@ -275,13 +277,22 @@ Latency and blanking
 ~~~~~~~~~~~~~~~~~~~~
 
 Output pixel ``(x, r)`` enters the output buffer at tick ``x + h`` of tick row
-``r + D``. When the source delivers a line every ``L >= T`` cycles, tick rows
-follow the input, so without back-pressure the latency is ``D L + h`` plus three
-cycles of buffer and port registers. At ``LEVELS = 3`` that is ``13 L + 72``,
-within the required ``20 L + 40`` for every line period.
+``r + D``. Without back-pressure the latency is:
+
+* with lines of ``L > T`` cycles, tick rows wait for the input, and output
+  pixel ``(x, r)`` is taken ``h + 4`` cycles after input pixel ``(x, r + D)``:
+  ``D L + h + 4``, that is ``13 L + 73`` at ``LEVELS = 3`` and ``5 L + 54`` at
+  ``LEVELS = 2``;
+* with lines of exactly ``T`` cycles, the four cycles of the frame start stay
+  in every row: ``D T + h + 8``, that is ``13 T + 77`` at ``LEVELS = 3`` and
+  ``5 T + 58`` at ``LEVELS = 2``. At ``LEVELS = 2``, ``W = 64`` gives 698
+  cycles and ``W = 1280`` (``L = T = 1344``) 6,778 cycles.
+
+Both are within the required ``20 L + 40`` for every line period.
 
 A source that leaves at least 64 idle cycles between rows is never stalled in
-active lines. After a frame's last beat the flush takes ``D T + h`` cycles, so a
+active lines. The flush, from a frame's last beat to ``s_axis_tready`` high,
+takes up to ``D T + h + 8`` cycles (``D T + h + 4`` when ``L > T``), so a
 vertical blanking of ``D + 1`` rows of ``T`` cycles is never stalled at the next
 start of frame.
 
@@ -353,8 +364,8 @@ Values cross between the clocks in three ways:
 
 * The register file's outputs (the shadowed fields and ``COMMIT``) are read
   by the core. They change only on ``cfg_clk`` edges, and the core samples
-  them only on the edge that accepts a start-of-frame beat.
-* Core events (frame done, frame error, shadow load) cross as pulses exactly
+  them only on the edge after the one that accepts a start-of-frame beat.
+* Core events (frame done, frame error, line error, shadow load) cross as pulses exactly
   two ``core_clk`` cycles long. A one-cycle pulse can fall between two
   ``cfg_clk`` edges, and a two-cycle pulse holds exactly one of them.
 * Every flop whose output crosses to the other clock is reset synchronously on
