@@ -94,13 +94,24 @@ $(FLOW_BUILD)/route_slow.spef: $(FLOW_BUILD)/route.odb flow/extract.tcl $(FLOW_S
 	$(FLOW_ENV) FLOW_EXTRACT=route openroad -no_init -threads $(FLOW_THREADS) -exit \
 		-log $(FLOW_BUILD)/logs/extract_route.log flow/extract.tcl
 
+# Nets whose extraction leaves a pin apart, which the post-route stage routes again
+$(FLOW_BUILD)/reports/route_opens.txt: $(FLOW_BUILD)/route_slow.spef scripts/spef_opens.py
+	mkdir -p $(FLOW_BUILD)/reports
+	$(PYTHON) scripts/spef_opens.py $(FLOW_BUILD)/route.spef --out $@
+
 # Post-route repair
-$(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/route_slow.spef flow/post_route.tcl flow/report_sram.tcl $(FLOW_SETTINGS) \
-		constraints/ife_flow.sdc
+$(FLOW_BUILD)/repaired.odb: $(FLOW_BUILD)/route_slow.spef $(FLOW_BUILD)/reports/route_opens.txt flow/post_route.tcl \
+		flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/post_route.log flow/post_route.tcl
 
+# The repaired design's extraction, which the post-route stage writes, must join every net's pins
+$(FLOW_BUILD)/reports/repaired_opens.txt: $(FLOW_BUILD)/repaired.odb scripts/spef_opens.py
+	$(PYTHON) scripts/spef_opens.py $(FLOW_BUILD)/repaired.spef --none --out $@.new
+	mv $@.new $@
+
 # Fill
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repaired.odb flow/fill.tcl $(FLOW_SETTINGS)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repaired.odb $(FLOW_BUILD)/reports/repaired_opens.txt flow/fill.tcl \
+		$(FLOW_SETTINGS)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/fill.log flow/fill.tcl
 
 # GDS

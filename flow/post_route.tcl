@@ -144,13 +144,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Unroute each net whose pins changed
-# Besides new and resized cells, this takes in pins that the repair moved to another net.
+# Unroute each net whose pins changed, and each net whose extraction left a pin apart
+# Besides new and resized cells, this takes in pins that the repair moved to another net. The extraction can drop a
+# branch of a whole wire (spare_080_high0 in signoff-10, LVS clean), which sign-off fails as partial parasitics, so
+# such a net is routed afresh.
+set opens {}
+set stream [open $reports/route_opens.txt]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name ne ""} {
+    dict set opens $name 1
+  }
+}
+close $stream
+puts "post-route: [dict size $opens] nets with a pin apart in the extraction, routed again: [dict keys $opens]"
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
-  if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]} continue
+  if {![dict exists $opens $name] && [dict exists $routed_pins $name]
+      && [dict get $routed_pins $name] eq [net_pins $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -20,7 +20,7 @@ PATCH_REPORT ?= build/checks/patch_guard/patch_guard.rpt
 FAULT_BASE ?= build/flow/final.odb
 
 .PHONY: checks xcheck scan-shift utilization clock-report hold-share spare-cells patch-guard
-.PHONY: patch-guard-fault eco-spare-guard-fault spare-patch-test
+.PHONY: patch-guard-fault eco-spare-guard-fault spare-patch-test hold-share-fault spef-opens-test
 
 checks: xcheck scan-shift utilization clock-report hold-share spare-cells
 
@@ -44,6 +44,16 @@ clock-report:
 hold-share:
 	scripts/hold_share $(HOLD_DB) $(HOLD_BEFORE)
 
+# Hold share on rev B with a limit between the ECO's own share and the total, which passes only when the check fails
+# A check that counted the ECO's cells alone would pass at 0.2%. Run after make signoff.
+HOLD_FAULT_LIMIT ?= 0.2
+hold-share-fault:
+	@if HOLD_LIMIT=$(HOLD_FAULT_LIMIT) scripts/hold_share $(ECO_BUILD)/final.odb $(ECO_START); then \
+	  echo "hold-share-fault: FAIL: the check passed under a limit of $(HOLD_FAULT_LIMIT)%"; exit 1; \
+	else \
+	  echo "hold-share-fault: PASS: the check failed under a limit of $(HOLD_FAULT_LIMIT)%, as it must"; \
+	fi
+
 # Spare clusters, their ties, their use and their reach
 spare-cells:
 	SPARE_SOURCE="$(SPARE_SOURCE)" scripts/spare_cells $(SPARE_DB) $(SPARE_REPORT)
@@ -62,6 +72,10 @@ eco-spare-guard-fault:
 
 spare-patch-test:
 	tests/spare_patch/run $(FAULT_BASE)
+
+# The extraction check on a net with a pin apart, an empty file and a whole net
+spef-opens-test:
+	tests/spef_opens/run
 
 # Layout picture for the README
 .PHONY: picture
