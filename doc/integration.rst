@@ -3,26 +3,20 @@ Integration notes
 
 The image fusion engine is delivered as one hard block, ``ife_top``, which you
 place flat in the SoC behind the demosaic of the RGB-IR sensor. It comes in two
-revisions from one frozen RTL. Rev A is the surveillance part. Rev B is the
-automotive stepping, made from rev A's routed database by an ECO that resizes
+revisions from one RTL. Rev A is the surveillance part. Rev B is the
+automotive part, made from rev A's routed database by an ECO that resizes
 cells and adds buffers to meet a larger hold uncertainty and a lower transition
 limit. The ECO leaves the outline, pins, macros, flops and the clock tree's
 topology as they are, so both revisions fit the same slot and the same
 top-level wiring.
 
-Both revisions are signed off, as release 1.1 (commit 8308218, run
-``signoff-8``, one ``make signoff`` from a clean checkout). The views were
-built by ``make handoff`` from the databases of ``signoff-7``, a clean
-``make signoff`` of d68085b, whose DEF, netlists and parasitics are byte for
-byte those of ``signoff-8``. The figures in these notes come from those runs,
-unless a figure names another run.
-
-Release 1.2 (commit de007d0, run ``signoff-9``) adds the steppings rev A1 and
-rev B1 and signs off all four levels again. Its rev A and rev B databases
-were rebuilt with DEF and netlists equal to release 1.1's, and the views of
-all four levels were built from ``signoff-9``'s databases and parasitics in
-its checkout (``handoff-9`` for the steppings, ``handoff-10`` for rev A and
-rev B).
+Both revisions are signed off as release 1.3 (commit c08f9aa, run
+``signoff-11``). The block's RTL holds the ``LINE_ERROR`` status bit, and rev A is
+laid out from it, so the metal-only steppings rev A1 and rev B1 of release
+1.2, which added that bit to release 1.1's layouts, are not built any more
+(Steppings). The views were built by ``make handoff`` from ``signoff-11``'s
+databases and parasitics in its checkout (``handoff-11``), and the figures in
+these notes come from those runs unless a figure names another run.
 
 Placement
 ---------
@@ -172,13 +166,13 @@ shift       ``scan_en`` = 1,                one 50 ns (20 MHz) test clock on bot
 Tie ``scan_en`` and ``test_mode`` low in functional mode, since the functional
 constraints hold them at 0 by case analysis. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. The eight chains are stitched by placement
-and balanced to within one flop: chains 0 to 5 hold 1,670 flops and chains 6
-and 7 hold 1,669, in both revisions (``signoff-7``). Chain 3 starts with the 90
+and balanced to within one flop: chains 0 to 2 hold 1,671 flops and chains 3
+to 7 hold 1,670, in both revisions (``signoff-11``). Chain 3 starts with the 92
 ``cfg_clk`` flops, so ``scan_in[3]`` is captured on the ``cfg_clk`` tree, and
 then passes through a lockup latch to the ``core_clk`` tree. The 150 ps port
 skew holds in shift too, because the shift constraints add it between the two
 trees. The block's own scan shift simulation shifts every chain at 20 MHz, on each
-revision's routed netlist (``signoff-7``).
+revision's routed netlist (``signoff-11``).
 
 Shift never writes a macro, because ``test_mode`` holds the memory enables off.
 The macros' BIST pins are tied off inside the block, so the SoC cannot reach
@@ -207,7 +201,7 @@ on ``VSS``). If your straps lie elsewhere, the block's figure no longer
 applies.
 
 The static IR drop inside the block, from the crossings to the cells, is
-0.15% (1.76 mV in rev A, 1.77 mV in rev B) at 141.8 mW (``signoff-7``), with the activity of the
+0.21% (2.46 mV, on ``VSS``, in both revisions) at 142.2 mW (``signoff-11``), with the activity of the
 testbench's sustained workload. The limit is 3% on each rail for the block and
 the SoC together, because their drops add, so budget your grid above the
 block for that sum.
@@ -269,7 +263,7 @@ without the procedures that the block's own SDC sources. Use it with the
 netlist and parasitics for block-level or flat timing. In ``signoff-2``, read
 in OpenSTA one corner at a time, rev A's views of that run gave the worst
 slacks that its sign-off reported; that comparison was not repeated on the
-views of release 1.1.
+later views.
 
 Each timing model is written by an OpenROAD run of its own, with one corner
 loaded, because with several corners loaded the fast model gets the slow
@@ -333,9 +327,11 @@ Figures that rest on the SRAM views
 
 The SRAM timing comes from the kit's Liberty views of
 ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` at the slow, typical and fast corners, and
-was not characterized by this project. The block's setup slack (+1.942 ns in both revisions
-in ``signoff-7``), which the SRAM read paths bind, the SRAM clock advance, the
-hold at the SRAM pins, and the power figure all rest on those views. The port
+was not characterized by this project. The SRAM read paths' setup slack, the
+SRAM clock advance, the hold at the SRAM pins, and the power figure rest on
+those views. The block's setup slack (+1.281 ns in rev A and +1.217 ns in rev
+B in ``signoff-11``) is set by a logic path from the sequencer's tick counter
+to the level-0 window, and the SRAM read paths have more. The port
 arcs of the timing models do not, because every port is registered at the
 block's edge and no port path reaches a macro.
 
@@ -377,21 +373,17 @@ anything. The spare flops are plain flops, not scan flops, so they are on no
 scan chain and need no test coverage, and their clock pins are tied low, so
 they are on no clock tree.
 
-Release 1.2 made one such fix, rev A1 and rev B1 below, and its flow serves
-the next one. Patch the RTL, bench and model in ``eco/`` and run
-``make steppings``. The flow finds the changed and added registers by comparing
-the netlists, cuts their cones at nets of the routed design that it proves
-equal, maps the rest onto the spare masters, takes spares near the logic and
-splices each added flop into a scan chain with a spare MUX2. It then routes the
-changed nets alone, with every other net held in place, splices their wiring
-into the DEF and checks by a DEF comparison that nothing else moved.
-
-Each spare flop takes a leaf net of its own clock and so joins the tree as one
-more sink. Check its hold, the leaf's fanout (at most 8) and the clock slew
-before you accept a fix. The register file's corner at the mouth of the south
-channel has only two clusters within 60 um, which was too few for rev B's
-0.75 ns transition limit once the fix reached the register file's read mux
-(``runs/26_metal_fix.rst``).
+Release 1.2 made one such fix, the steppings rev A1 and rev B1 on release
+1.1's layouts, and its flow (``eco/patch.mk``, outside the build, which runs at
+commit 5ea0166) is the starting point for the next one. It finds the changed
+and added registers by comparing the netlists, cuts their cones at nets of the
+routed design that it proves equal, maps the rest onto the spare masters,
+takes spares near the logic and splices each added flop into a scan chain with
+a spare MUX2. It then routes the changed nets alone, with every other net held
+in place, splices their wiring into the DEF and checks by a DEF comparison that
+nothing else moved. Each spare flop takes a leaf net of its own clock and so
+joins the tree as one more sink: check its hold, the leaf's fanout (at most 8)
+and the clock slew before you accept a fix.
 
 Rev A and rev B
 ---------------
@@ -416,51 +408,9 @@ Cells                              as built                            at most 4
                                                                        hold buffers under 8% of the
                                                                        cell area
 Hand-off folder                    ``build/handoff/reva``              ``build/handoff/revb``
-Sign-off                           ``signoff-8``, PASS                 ``signoff-8``, PASS
+Sign-off                           ``signoff-11``, PASS                ``signoff-11``, PASS
 =================================  ==================================  ==================================
 
 The abstracts of the two revisions have the same outline and pins. Their GDS,
 netlists, parasitics and timing models differ, so use each revision's own set
 of views, and time rev B with its own models and constraints.
-
-Rev A1 and rev B1
------------------
-
-Rev A1 and rev B1 are the metal-only steppings of rev A and rev B, with the
-``LINE_ERROR`` status bit that Steppings describes. Their base layers,
-outline, pins and pin order are those of their revision, so they drop into
-the same slot with the same top-level wiring, and the SoC keeps its base
-masks. Only the metal and via masks below change.
-
-=================================  ==================================  ==================================
-Item                               Rev A1                              Rev B1
-=================================  ==================================  ==================================
-Made from                          rev A's routed database             rev B's routed database
-Sign-off configuration             ``signoff/ife_a1.toml``             ``signoff/ife_b1.toml``
-Design description                 ``designs/ife_a1.json``             ``designs/ife_b1.json``
-Constraints                        those of rev A                      those of rev B
-Masks changed                      Metal1, Via1, Metal2, Via2,         the same nine
-                                   Metal3, Via3, Metal4, Via4, Metal5
-Masks unchanged                    every base layer, TopVia1,          the same
-                                   TopMetal1, TopVia2, TopMetal2
-Spares used                        55 of 2,002, in 12 clusters         the same 55 spares
-Scan chain 3                       1,675 flops (1,670 in rev A)        1,675 flops
-Other scan chains                  as in rev A                         as in rev B
-Sign-off                           ``signoff-9``, SIGNOFF PASS         ``signoff-9``, SIGNOFF PASS
-=================================  ==================================  ==================================
-
-The five added registers all join scan chain 3, so a tester program for the
-steppings shifts 1,675 bits through that chain and the other chains are
-unchanged. The two ``cfg_clk`` registers sit among the ``cfg_clk`` flops at
-the start of chain 3, ahead of its lockup latch.
-
-The register change is visible to software only through bit 2 of
-``IRQ_STATUS`` and ``IRQ_ENABLE``. Timing at the ports, the clocks and the
-resets are those of the base revision, and the patch logic has at least
-4.3 ns of setup slack and 0.21 ns of hold slack at the fast corner
-(``runs/26_metal_fix.rst``). Rev B1's worst transition is 0.720 ns against
-its 0.75 ns limit, and rev A1's 1.096 ns against 1.2 ns. Use each stepping's
-own GDS, netlist and parasitics: ``make handoff-a1`` and ``make handoff-b1``
-write them to ``build/handoff/a1`` and ``build/handoff/b1`` after
-``make signoff``, with timing models written one mode and corner to a
-session, as for rev A and rev B.

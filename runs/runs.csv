@@ -84,3 +84,8 @@ m4-1,4e3ea98,trial: patch-12 routed again with the patch nets kept to Metal2-Met
 route-check-bad-1,b905a98,patch route read-back seen to fail on a bad input,,,,,,,make route-patch-check-bad on m4-1's rev A1 DEF: wiring of patch net _009430_ removed; read-back FAIL (2 pins and no wire) as it must
 stepping-rebuild-1,4d7fc71,stepping flow at the later commits,,,,,,,make stepping-a1 stepping-b1 in the working checkout on its rev A and rev B databases (equal to release 1.1's): 37 min exit 0; cones proof 43046 sinks proved; final.def and final.v of rev A1 and rev B1 byte-equal to signoff-9's; B1 worst transition at a patch pin 0.720 ns
 decks-11,de007d0,full DRC decks on signoff-9's rev A GDS,,,,,0,,make decks-ife in signoff-9's checkout (GDS SHA-256 f1cd07d6...8e8f) with no sign-off beside it: main deck and all six extra decks 0 markers; extra 0 131 min and extra 4 115 min; 141 min; drc PASS
+bench-bad-1,3e43cf3,bench on the input ready before the mend,,,,,,,signoff --only lock design bench in a scratch clone of the bench and RTL of 3e43cf3 with both uses of s_axis_tready in ife_axis_in.sv as before the mend: features BENCH FAIL (2 source stalls and 3 idle cycles with s_axis_tready low before a frame's last beat); 15 of 16 bench items pass
+bench-bad-2,3e43cf3,bench with the room term as before (the mend of 3e43cf3),,,,,,,signoff --only lock design bench in a scratch clone with the RTL of 3e43cf3 (last-beat term mended and the buffer's room term as before): 16 of 16 bench items pass; with the room term changed too (make function on the working tree before 3e43cf3) 16 of 16 pass as well
+signoff-10,c1ed36d,sign-off of the new layout (release 1.3 RTL),1.281,0,0.011,0,0,1687869,make signoff SIGNOFF_ARGS=--record in a clean checkout: 65061 logic cells and 13363 registers; 0 global route overflow; rev A SIGNOFF FAIL on parasitics alone (spare_080_high0 has partial parasitics at all corners; 28 passed; routing DRC and LVS pass); stopped during rev B's ECO
+reroute-1,c1ed36d,the open extraction routed again,,,,,0,,openroad on signoff-10's route.odb (4 threads): wire of spare_080_high0 destroyed; incremental global route and detailed route; 0 router markers; extraction joins every pin of every net (scripts/spef_opens.py 0 of 94785)
+signoff-11,c08f9aa,release 1.3 sign-off (rev A and rev B),1.281,0,0.011,0,0,1687869,make signoff SIGNOFF_ARGS=--record in signoff-10's checkout brought forward: stages up to detailed routing kept and the post-route repair and later stages remade (spare_080_high0 routed again with 36 nets); 152 min exit 0; peak 42.4 GB with decks-12 beside; ife PASS 29; ife_revb PASS 30 (setup +1.217 ns; hold +0.025/+0.021 ns; transition 0.675 ns; 151 added 66 moved 165 resized; hold cells 717 0.69%); every project check passed
