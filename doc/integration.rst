@@ -85,17 +85,19 @@ writes from the functional-mode models (``scripts/model_figures.py``):
 
 The earliest ``core_clk`` sinks are the SRAM clock pins, which are clocked
 about 1 ns ahead of the registers on a branch of their own. At the slow
-corner the block's ``core_clk`` registers are reached at a mean of 3.18 ns
-in both revisions, with a spread of 0.42 ns, and the ``cfg_clk`` registers
-at 3.04 ns, in the flat timing of ``make model-compare`` on the databases of
-``signoff-7``, with the constraints' drivers. The models' figures above
-differ from these: they carry no derate, give the earliest and latest sink
-rather than the registers' mean, and start at an ideal edge on the clock pin.
-The flat timing starts at the input of the constraints' ``sg13g2_buf_4``
-driver. Its delay into the 151.6 fF port net of ``core_clk`` (about 0.2 ns)
-and its 0.25 ns edge put the registers about 0.34 ns later. Without that
-driver they are reached at a mean of 2.84 ns at the slow corner, below the
-models' latest sink of 3.04 ns.
+corner the block's ``core_clk`` registers are reached at a mean of 3.63 ns in
+rev A and 3.62 ns in rev B, with a spread of 0.37 ns, and the ``cfg_clk``
+registers at 3.76 ns, in the flat timing of ``make model-compare`` on the
+databases of ``signoff-11``, with the constraints' drivers (``model-5``). The
+models' figures above differ from these: they carry no derate, give the
+earliest and latest sink rather than the registers' mean, and start at an
+ideal edge on the clock pin. The flat timing starts at the input of the
+constraints' ``sg13g2_buf_4`` driver, whose delay into the port net and whose
+edge put the registers about 0.23 ns later. Without that driver they are
+reached at a mean of 3.40 ns (``core_clk``) and 3.47 ns (``cfg_clk``) at the
+slow corner, below the models' latest sinks of 3.57 ns and 3.49 ns. These
+insertion delays are about 0.5 ns longer than those of release 1.2's
+layouts, so bring the clock pins that much earlier than for those.
 
 Resets
 ------
@@ -309,17 +311,17 @@ or absent in it. Note the following when you time the SoC with it.
 
 The models were read back against the flat block, with the derates removed and
 without input drivers, as they were made (``make model-compare``, run record
-``runs/20_model_readback.rst``). On the views of release 1.1 every setup,
-hold and clock-to-output arc of both revisions matches the flat block within
-3 ps. The clock-to-output arcs of release 1.0 were late by 14 to 24 ps at the
+``runs/20_model_readback.rst``). On the views of release 1.3 (``model-5``)
+every setup, hold and clock-to-output arc of both revisions matches the flat
+block within 4 ps. The clock-to-output arcs of release 1.0 were late by 14 to 24 ps at the
 slow corner, because the 15 fF output load was counted twice when the models
 were written, so do not mix views of the two releases.
 
 The models' clock arcs start at an ideal edge on the clock pin and have no
 input slew index. With a ``sg13g2_buf_4`` driving each clock pin, as the
 block's own constraints assume, the flat block's port arcs differ from the
-models by up to 83 ps at the slow corner (``s_axil_*`` outputs and ``irq``)
-and 18 ps at the fast corner. Where that matters, time the block's ports
+models by up to 94 ps at the slow corner (``s_axil_*`` outputs and ``irq``)
+and 14 ps at the fast corner (``model-5``). Where that matters, time the block's ports
 with the netlist and parasitics, or add the difference to your margins.
 
 Figures that rest on the SRAM views

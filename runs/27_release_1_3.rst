@@ -201,11 +201,30 @@ check, which now counts rev A's delay cells with the ECO's cells, reported:
 Release bars, decks and views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make release`` in the same checkout (``release-10``), ``make decks-ife``
-on rev A's GDS (``decks-12``, SHA-256 462371d2...4a86, started beside the
-sign-off with its OOM score raised) and ``make handoff`` (``handoff-11``, LEF
-read-back PASS on both revisions; GDS SHA-256 462371d2...4a86 for rev A and
-b9412a98...3d64 for rev B, those of sign-off) ran after ``signoff-11``. The
-release bars and the decks had not finished when this section was written.
+``make handoff`` (``handoff-11``) built both revisions' views from
+``signoff-11``'s databases and parasitics in its checkout, on four threads:
+LEF read-back PASS on both, and GDS SHA-256 462371d2...4a86 (rev A) and
+b9412a98...3d64 (rev B), those of sign-off. ``make -j2 model-compare``
+(``model-5``) read the timing models back: PASS, every arc of the 8 cases
+within 4 ps of the flat design without drivers (worst 4 ps at the slow
+corner, 2 ps at the fast), and up to 94 ps (slow) and 14 ps (fast) with the
+constraints' drivers, which the models' clock arcs cannot follow.
+``make handoff-figures HANDOFF_RUN=signoff-11`` wrote ``doc/model_figures.rst``.
 
+The clock insertion delay grew: at the slow corner ``core_clk`` reaches its
+sinks 2.272 to 3.567 ns after the pin in rev A (1.723 to 3.041 ns in release
+1.2's views) and ``cfg_clk`` 3.461 to 3.485 ns (2.815 to 2.862 ns). Without
+drivers, the flat timing reaches the ``core_clk`` registers at a mean of
+3.40 ns. The port budgets count from the registers' mean, so every port
+still meets its budget, but the SoC's tree must bring the clock pins about
+0.5 ns earlier than for release 1.2. Why the new tree is longer was not
+traced.
 
+``make hold-share-fault`` on ``signoff-11``'s databases (``hold-share-fault-1``)
+ran rev B's hold-share check under a 0.2% limit, between the ECO's own share
+(0.13%) and the total (0.69%): the check failed, as it must, so it counts rev
+A's delay cells.
+
+``make release`` (``release-10``) and ``make decks-ife`` on rev A's GDS
+(``decks-12``, SHA-256 462371d2...4a86, started beside the sign-off with its
+OOM score raised) had not finished when this section was written.

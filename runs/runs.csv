@@ -89,3 +89,6 @@ bench-bad-2,3e43cf3,bench with the room term as before (the mend of 3e43cf3),,,,
 signoff-10,c1ed36d,sign-off of the new layout (release 1.3 RTL),1.281,0,0.011,0,0,1687869,make signoff SIGNOFF_ARGS=--record in a clean checkout: 65061 logic cells and 13363 registers; 0 global route overflow; rev A SIGNOFF FAIL on parasitics alone (spare_080_high0 has partial parasitics at all corners; 28 passed; routing DRC and LVS pass); stopped during rev B's ECO
 reroute-1,c1ed36d,the open extraction routed again,,,,,0,,openroad on signoff-10's route.odb (4 threads): wire of spare_080_high0 destroyed; incremental global route and detailed route; 0 router markers; extraction joins every pin of every net (scripts/spef_opens.py 0 of 94785)
 signoff-11,c08f9aa,release 1.3 sign-off (rev A and rev B),1.281,0,0.011,0,0,1687869,make signoff SIGNOFF_ARGS=--record in signoff-10's checkout brought forward: stages up to detailed routing kept and the post-route repair and later stages remade (spare_080_high0 routed again with 36 nets); 152 min exit 0; peak 42.4 GB with decks-12 beside; ife PASS 29; ife_revb PASS 30 (setup +1.217 ns; hold +0.025/+0.021 ns; transition 0.675 ns; 151 added 66 moved 165 resized; hold cells 717 0.69%); every project check passed
+handoff-11,c08f9aa,hand-off views of rev A and rev B (release 1.3),,,,,,,make handoff-reva handoff-revb HANDOFF_THREADS=4 in signoff-11's checkout on its databases and parasitics: LEF read back PASS on both; GDS SHA-256 462371d2...4a86 (rev A) and b9412a98...3d64 (rev B)
+model-5,c08f9aa,timing models read back (signoff-11 views),,,,,,,make -j2 model-compare on handoff-11's views: PASS; 8 cases within 4 ps without drivers; with the constraints' drivers up to 94 ps slow and 14 ps fast (not judged); make handoff-figures HANDOFF_RUN=signoff-11 wrote doc/model_figures.rst
+hold-share-fault-1,c08f9aa,hold-share check seen to fail on rev B,,,,,,,make hold-share-fault on signoff-11's databases: 717 hold cells 0.69% under a 0.2% limit; check FAIL as it must; target PASS

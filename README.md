@@ -40,10 +40,15 @@ routes again (`runs/27_release_1_3.rst`).
   shift, utilization, clock report, hold share, spare cells and, on rev B,
   the ECO's correlation with sign-off.
 
-`make release` (the release bars of both levels, `release-10`), the full
-DRC decks on the new GDS files (`decks-12` on rev A) and the read-back of the
-new timing models (`model-5`) ran after `signoff-11` in its checkout; each
-has its result in `runs/27_release_1_3.rst` once it has finished.
+The hand-off views of both revisions were built from `signoff-11`'s
+databases and parasitics in its checkout (`handoff-11`, LEF read-back PASS
+on both), and `make model-compare` read their timing models back within
+4 ps in all 8 cases (`model-5`). The clock insertion delay of the new layout
+is about 0.5 ns longer than release 1.2's at the slow corner
+(`doc/model_figures.rst`), so the SoC's tree must bring the clock pins that
+much earlier (`doc/integration.rst`, Clocks). `make release` (`release-10`)
+and the full DRC decks on rev A's GDS (`decks-12`) ran after `signoff-11`
+in its checkout; `runs/27_release_1_3.rst` has their results.
 
 The steppings rev A1 and rev B1 of release 1.2 are not built any more, since
 rev A and rev B now carry their change. Their patches and patch flow stay in
@@ -146,11 +151,10 @@ Open, and listed as weaknesses:
   and every stage after it. No run has rebuilt release 1.3 from an empty
   build folder.
 - The timing models' clock arcs start at an ideal edge on the clock pin and
-  have no input-slew index. With `sg13g2_buf_4` driving the clock pins of
-  both, the models and the flat design differed by up to 83 ps at the slow
-  corner and 18 ps at the fast corner on release 1.1's views; the new views'
-  figures are in `runs/27_release_1_3.rst` once `model-5` has finished
-  (`doc/integration.rst`).
+  have no input-slew index. With the constraints' `sg13g2_buf_4` driving the
+  clock pins of both, the models and the flat design differ by up to 94 ps
+  at the slow corner and 14 ps at the fast corner (`model-5`,
+  `doc/integration.rst`).
 - The spare check judges the reach from the centre of each cluster to the
   centre of each cell, and finds control logic by the names of its
   registers. Combinational control cells, whose names the flat netlist does
