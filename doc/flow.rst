@@ -279,7 +279,12 @@ one diagonal segment and stops with DRT-1010. The repair session reads the
 router's own wires and the SPEFs, repairs with margins of 10% and 0.01 ns,
 legalizes only the new and resized cells, unroutes the nets whose pins
 changed and routes them again. ``test_mode`` stays under case analysis there,
-as in both sign-off modes.
+as in both sign-off modes. The extraction can leave a branch of a whole wire
+out of a net's resistor network, which sign-off fails as partial parasitics
+(one net of 94,800 in ``signoff-10``), so ``scripts/spef_opens.py`` lists the
+nets whose network does not join all their pins, the repair session routes
+them again with the changed nets, and the repaired extraction must list none
+before fill.
 
 The GDS is streamed by KLayout from ``final.def`` with the platform's layer
 map, the cell GDS of the kit and the macro's GDS from ``sg13g2_sram``. The
