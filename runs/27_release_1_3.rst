@@ -138,7 +138,7 @@ Not applicable                      frozen, rebuilt, levels,        rebuilt, lev
                                     faults, record                  record
 Project checks                      all passed                      all passed, the ECO's
                                                                     correlation within 0.4 ps
-``make release``                    running at this commit                         running at this commit
+``make release``                    SIGNOFF PASS, 30 passed         SIGNOFF PASS, 31 passed
 ==================================  ==============================  ==============================
 
 ``make signoff`` took 151 minutes 49 seconds with exit 0, and its peak
@@ -225,6 +225,16 @@ ran rev B's hold-share check under a 0.2% limit, between the ECO's own share
 (0.13%) and the total (0.69%): the check failed, as it must, so it counts rev
 A's delay cells.
 
-``make release`` (``release-10``) and ``make decks-ife`` on rev A's GDS
-(``decks-12``, SHA-256 462371d2...4a86, started beside the sign-off with its
-OOM score raised) had not finished when this section was written.
+``make release`` (``release-10``) applied the release bars to both levels
+in the same checkout, one after the other, in 57 minutes with exit 0:
+
+.. code-block:: none
+
+   SIGNOFF PASS ife: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ife_revb: 31 passed; not applicable: rebuilt, levels, faults
+   release: every level passed the release bars
+   release-exit 0 Sun Dec 27 00:53:44 UTC 2026
+
+``make decks-ife`` on rev A's GDS (``decks-12``, SHA-256 462371d2...4a86)
+started beside the sign-off with its OOM score raised, so that the kernel
+would end it first. It had not finished when this section was written.

@@ -46,9 +46,13 @@ on both), and `make model-compare` read their timing models back within
 4 ps in all 8 cases (`model-5`). The clock insertion delay of the new layout
 is about 0.5 ns longer than release 1.2's at the slow corner
 (`doc/model_figures.rst`), so the SoC's tree must bring the clock pins that
-much earlier (`doc/integration.rst`, Clocks). `make release` (`release-10`)
-and the full DRC decks on rev A's GDS (`decks-12`) ran after `signoff-11`
-in its checkout; `runs/27_release_1_3.rst` has their results.
+much earlier (`doc/integration.rst`, Clocks).
+
+`make release` in the same checkout then applied the release bars to both
+levels one after the other (`release-10`, 57 minutes, exit 0): `ife`
+SIGNOFF PASS (30 passed) and `ife_revb` SIGNOFF PASS (31 passed). The full
+DRC decks on rev A's GDS (`decks-12`) ran beside the sign-off and the
+release; `runs/27_release_1_3.rst` has their result.
 
 The steppings rev A1 and rev B1 of release 1.2 are not built any more, since
 rev A and rev B now carry their change. Their patches and patch flow stay in
@@ -182,9 +186,10 @@ This regenerates the test cases and compares them with the committed ones,
 runs `signoff` on the design description, the testbench, its coverage and
 its mutants, runs the formal proofs, takes the design through synthesis and
 placement with the floorplan check and early sign-off, runs the four-state
-simulation on the netlist, and holds rev B's constraints to its limits on the
-synthesized netlist (`signoff run --early`). From a clean checkout it took 17 minutes on 15 cores, with a sign-off run
-beside it (c08f9aa).
+simulation on the netlist, holds rev B's constraints to its limits on the
+synthesized netlist (`signoff run --early`), and shows the extraction check
+of the flow fail on a net with a pin apart (`make spef-opens-test`). From a clean checkout it took 14 minutes on 15 cores, with a release run
+beside it (9326117).
 
 Other targets: `make model` (reference model and cases), `make formal`,
 `make formal-reach` (the weight port's cover and its failing unpaired case,
@@ -221,8 +226,9 @@ applies `signoff run --release` to both levels, one after the other, with an
 output folder each (`build/signoff/ife_release` and
 `build/signoff/ife_revb_release`). `signoff` refuses `--release` together
 with `--record`, so the two cannot be one run. In `signoff-11`, `make signoff` took 152 minutes on eight threads
-from the post-route stage on, outside CI (release 1.2's four levels took 242
-in `signoff-9` from an empty build folder). Run
+from the post-route stage on, and `make release` 57, outside CI (release
+1.2's four levels took 242 minutes in `signoff-9` from an empty build
+folder). Run
 `make handoff` and `make decks` afterwards for the deliverables: two deck
 runs beside a sign-off at DRC took the machine past its 47 GB, and the
 kernel ended deck processes (`decks-6`).
