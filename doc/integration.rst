@@ -340,7 +340,7 @@ block's edge and no port path reaches a macro.
 Spare cells and metal-only fixes
 --------------------------------
 
-Both revisions carry 182 clusters of spare cells, placed with the logic so that
+Both revisions carry 183 clusters of spare cells, placed with the logic so that
 a functional fix after tape-out can be made in the metal layers alone. Every
 standard cell lies within 200 um of a cluster, and every register of the
 register file, shadow registers, sequencer, row plans, line-store port

@@ -147,3 +147,19 @@ deck 4 in 114.7:
 
 Every level of release 1.2 has now been through the main deck and all six
 extra decks on the GDS file of its own sign-off run.
+
+Release 1.3 (decks-12)
+----------------------
+
+``make decks-ife`` ran in ``signoff-11``'s checkout on rev A's GDS of that run
+(SHA-256 462371d2...4a86), beside the sign-off and ``make release``, with its
+OOM score raised. The main deck and all six extra decks found 0 markers, and
+the run took 188 minutes, longer than the 135 to 141 minutes of release 1.2's
+runs since it shared the machine:
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 11326 s
+   decks: ife took 188 minutes, exit 0
+
+The extra decks were not run on rev B's GDS of release 1.3 (b9412a98...3d64).

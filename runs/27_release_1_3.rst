@@ -237,4 +237,8 @@ in the same checkout, one after the other, in 57 minutes with exit 0:
 
 ``make decks-ife`` on rev A's GDS (``decks-12``, SHA-256 462371d2...4a86)
 started beside the sign-off with its OOM score raised, so that the kernel
-would end it first. It had not finished when this section was written.
+would end it first, and ran on through the release bars. It found 0 markers
+in the main deck and all six extra decks (862 rules; the macros are black
+boxes, density not checked) and ended with drc PASS in 188 minutes. The
+machine's memory in use peaked at 42.6 GB with the sign-off beside it. The
+extra decks were not run on rev B's GDS (b9412a98...3d64).

@@ -93,3 +93,4 @@ handoff-11,c08f9aa,hand-off views of rev A and rev B (release 1.3),,,,,,,make ha
 model-5,c08f9aa,timing models read back (signoff-11 views),,,,,,,make -j2 model-compare on handoff-11's views: PASS; 8 cases within 4 ps without drivers; with the constraints' drivers up to 94 ps slow and 14 ps fast (not judged); make handoff-figures HANDOFF_RUN=signoff-11 wrote doc/model_figures.rst
 hold-share-fault-1,c08f9aa,hold-share check seen to fail on rev B,,,,,,,make hold-share-fault on signoff-11's databases: 717 hold cells 0.69% under a 0.2% limit; check FAIL as it must; target PASS
 release-10,c08f9aa,release bars of release 1.3,,,,,,,make release in signoff-11's checkout: 57 min exit 0; ife SIGNOFF PASS (30 passed); ife_revb SIGNOFF PASS (31 passed)
+decks-12,c08f9aa,full DRC decks on signoff-11's rev A GDS,,,,,0,,make decks-ife in signoff-11's checkout (GDS SHA-256 462371d2...4a86) beside the sign-off and release-10 with its OOM score raised: main deck and all six extra decks 0 markers (862 rules); 188 min; drc PASS

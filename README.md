@@ -13,7 +13,7 @@ database).
 
 The picture shows rev A's routed database from run `signoff-11`: the two macro
 rows at the north and south edges, the placed cells in the band between
-them, the 182 spare cell clusters (orange) and the pins on the west, east and
+them, the 183 spare cell clusters (orange) and the pins on the west, east and
 south edges (`runs/density.png` gives the cell density of the band, with the
 clusters in blue). Rev B has the same floorplan.
 
@@ -50,9 +50,10 @@ much earlier (`doc/integration.rst`, Clocks).
 
 `make release` in the same checkout then applied the release bars to both
 levels one after the other (`release-10`, 57 minutes, exit 0): `ife`
-SIGNOFF PASS (30 passed) and `ife_revb` SIGNOFF PASS (31 passed). The full
-DRC decks on rev A's GDS (`decks-12`) ran beside the sign-off and the
-release; `runs/27_release_1_3.rst` has their result.
+SIGNOFF PASS (30 passed) and `ife_revb` SIGNOFF PASS (31 passed). The main
+deck and all six extra decks found 0 markers on rev A's GDS of `signoff-11`
+(`decks-12`, SHA-256 462371d2...4a86, 188 minutes beside the sign-off and
+the release). The extra decks did not run on rev B's GDS of this release.
 
 The steppings rev A1 and rev B1 of release 1.2 are not built any more, since
 rev A and rev B now carry their change. Their patches and patch flow stay in
@@ -100,7 +101,7 @@ database, unless it names another run.
 | Static IR drop | 3% per rail | 0.21% (2.46 mV, VSS) at 142.2 mW | 0.21% (2.46 mV, VSS) at 142.2 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below) | same RTL |
-| DRC, LVS | clean | clean in sign-off (main and well decks); the main and all six extra decks on this GDS: see `decks-12` | clean in sign-off (main and well decks); extra decks not run on this GDS |
+| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks 0 markers on this GDS (`decks-12`) | clean in sign-off (main and well decks); the extra decks were not run on this GDS |
 | Cells | about 32,000 | 65,061 logic cells and 13,363 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
@@ -173,6 +174,10 @@ Open, and listed as weaknesses:
   0.6 ps on the same parasitics, and a pass's own report after repair reads a
   buffered net on its old wire, which is the likely cause. Its logs are gone,
   so it was not reproduced (`runs/21_eco_convergence.rst`).
+- The extra DRC decks ran on rev A's GDS of release 1.3 only. Rev B's GDS
+  (b9412a98...3d64), whose ECO adds, moves and resizes cells and routes 718
+  nets again, has the main and well decks of sign-off, clean; a full deck
+  run takes over two hours and did not fit beside this round's runs.
 - `runs/signoff.csv` still holds the `ife_a1` and `ife_b1` rows of
   `signoff-9` (release 1.2), which `--record` leaves as they were.
 
