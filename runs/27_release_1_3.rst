@@ -27,7 +27,9 @@ in-flight slot of the input buffer's room,
 seven beats wait in the buffer, which happens only while the engine pops
 none: while the output is stalled or while the engine spends its 64 cycles at
 the end of a row, two of the three cases in which the interface description
-lets the ready be low. It was left as it was. A trial with it changed to the
+lets the ready be low. That follows from the schedule (a source that keeps
+64 idle cycles between rows finds the buffer nearly empty at each row's
+start) and was not proved. The term was left as it was. A trial with it changed to the
 handshake as well passed every bench run, and the bench run on the RTL with
 that term alone left unmended (below) passed too, so no bench run tells the
 two apart.
