@@ -148,9 +148,10 @@ Open, and listed as weaknesses:
   and frame ends are not proved (`runs/22_weight_port_proof.rst`).
 - The input buffer's room term still counts a high `s_axis_tready` as a beat
   in flight. It lowers the ready for a cycle only when seven beats wait,
-  which happens only while the output is stalled or at the end of a row,
-  where the interface allows the ready low; no bench run tells it from the
-  handshake (`runs/27_release_1_3.rst`).
+  which by reasoning from the schedule, not proved, happens only while the
+  output is stalled or at the end of a row, where the interface allows the
+  ready low; no bench run tells it from the handshake
+  (`runs/27_release_1_3.rst`).
 - `signoff-11` kept the stages up to detailed routing from `signoff-10`, whose
   inputs are those of the release commit, and remade the post-route repair
   and every stage after it. No run has rebuilt release 1.3 from an empty
