@@ -8,7 +8,7 @@ ECO_OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 ECO_SETTINGS := flow/settings.tcl flow/load.tcl
 ECO_SDC := eco/ife_revb_flow.sdc eco/ife_revb_func.sdc constraints/ife_func.sdc
 ECO_MODE_SDC := eco/ife_revb_func.sdc eco/ife_revb_shift.sdc constraints/ife_func.sdc constraints/ife_shift.sdc
-ECO_PASS_INPUTS := eco/ife_revb.tcl eco/spare_hold.tcl $(ECO_SDC) $(ECO_SETTINGS)
+ECO_PASS_INPUTS := eco/ife_revb.tcl eco/spare_hold.tcl flow/macro_diodes.tcl $(ECO_SDC) $(ECO_SETTINGS)
 
 # Repeats and their stop test
 # The tolerance covers the largest difference between this ECO's report and sign-off on the same parasitics
@@ -83,7 +83,7 @@ $(ECO_BUILD)/route.odb: $(ECO_BUILD)/repair.odb $(ECO_PASS_INPUTS) eco/ife_revb_
 	exit 1
 
 # Fill, once, on the last routed database
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/route.odb eco/ife_revb_fill.tcl $(ECO_SETTINGS)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/route.odb eco/ife_revb_fill.tcl flow/macro_diodes.tcl $(ECO_SETTINGS)
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_fill.log eco/ife_revb_fill.tcl
 
 # GDS
@@ -127,6 +127,9 @@ eco-correlation:
 signoff-revb:
 	$(MAKE) eco
 	failed=""; \
+	mkdir -p build/checks/antenna; \
+	$(MAKE) antenna-strict ANTENNA_GDS=$(ECO_BUILD)/final.gds ANTENNA_WORK=build/checks/antenna/ife_revb \
+		> build/checks/antenna/ife_revb.log 2>&1 & antenna=$$!; \
 	signoff run signoff/ife_revb.toml -j $(FLOW_THREADS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(ECO_BUILD)/final.v || failed="$$failed xcheck"; \
 	$(MAKE) scan-shift SCAN_DB=$(ECO_BUILD)/final.odb || failed="$$failed scan-shift"; \
@@ -139,6 +142,8 @@ signoff-revb:
 	$(MAKE) spare-cells SPARE_DB=$(ECO_BUILD)/final.odb SPARE_REPORT=$(ECO_BUILD)/reports/spare_cells.rpt \
 		|| failed="$$failed spare-cells"; \
 	$(MAKE) eco-correlation || failed="$$failed eco-correlation"; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	grep "^antenna-\|^Ant\." build/checks/antenna/ife_revb.log | head -40; \
 	if [ -n "$$failed" ]; then echo "signoff-revb: failed:$$failed"; exit 1; fi; \
 	echo "signoff-revb: every project check passed, and the sign-off verdict is above"
 

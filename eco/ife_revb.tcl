@@ -216,6 +216,12 @@ repair_timing -hold -hold_margin $eco_hold_margin
 
 report_stage "after repair, new wires estimated"
 
+# Diodes at the SRAMs
+# A buffer that the repair put before an SRAM input or after an SRAM output leaves that pin on a new net, which gets
+# a diode of its own, as rev A gave one to each before global routing.
+source flow/macro_diodes.tcl
+insert_macro_diodes $block $sram $antenna_cell $tie_masters
+
 # Legalize only new and resized cells
 # Unchanged cells are locked, so the routed wires around them stay valid.
 set locked {}

@@ -10,6 +10,10 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# Every SRAM load that gets a diode before global routing still has it
+source flow/macro_diodes.tcl
+check_macro_diodes [ord::get_db_block] $sram $antenna_cell $tie_masters
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v

@@ -82,7 +82,7 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/clock_tree.tcl flow/report_
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/clock_tree.log flow/clock_tree.tcl
 
 # Global route
-$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/macro_diodes.tcl flow/report_sram.tcl $(FLOW_SETTINGS) constraints/ife_flow.sdc
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/global_route.log flow/global_route.tcl
 
 # Detailed route
@@ -110,7 +110,7 @@ $(FLOW_BUILD)/reports/repaired_opens.txt: $(FLOW_BUILD)/repaired.odb scripts/spe
 	mv $@.new $@
 
 # Fill
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repaired.odb $(FLOW_BUILD)/reports/repaired_opens.txt flow/fill.tcl \
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/repaired.odb $(FLOW_BUILD)/reports/repaired_opens.txt flow/fill.tcl flow/macro_diodes.tcl \
 		$(FLOW_SETTINGS)
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/fill.log flow/fill.tcl
 
@@ -137,7 +137,8 @@ early: $(FLOW_BUILD)/placed.odb
 	signoff run signoff/ife.toml --early $(FLOW_BUILD)/placed.odb
 
 # Full sign-off
-# Every check runs even when an earlier one fails, and the target fails at the end if any did. The flow stages
+# Every check runs even when an earlier one fails, and the target fails at the end if any did. The strict antenna
+# check runs beside sign-off, since it can take over half an hour. The flow stages
 # rebuild only what changed, so a release run starts from a clean checkout. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/ife
@@ -146,6 +147,9 @@ SIGNOFF_ARGS ?=
 signoff-flow:
 	$(MAKE) flow-gds
 	failed=""; \
+	mkdir -p build/checks/antenna; \
+	$(MAKE) antenna-strict ANTENNA_GDS=$(FLOW_BUILD)/final.gds ANTENNA_WORK=build/checks/antenna/ife \
+		> build/checks/antenna/ife.log 2>&1 & antenna=$$!; \
 	signoff run signoff/ife.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_BUILD)/final.v || failed="$$failed xcheck"; \
 	$(MAKE) scan-shift SCAN_DB=$(FLOW_BUILD)/final.odb || failed="$$failed scan-shift"; \
@@ -156,6 +160,8 @@ signoff-flow:
 	$(MAKE) hold-share HOLD_DB=$(FLOW_BUILD)/final.odb || failed="$$failed hold-share"; \
 	$(MAKE) spare-cells SPARE_DB=$(FLOW_BUILD)/final.odb SPARE_REPORT=$(FLOW_BUILD)/reports/spare_cells.rpt \
 		|| failed="$$failed spare-cells"; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	grep "^antenna-\|^Ant\." build/checks/antenna/ife.log | head -40; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every project check passed, and the sign-off verdict is above"
 

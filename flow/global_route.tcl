@@ -10,6 +10,15 @@ set_dont_use $dont_use
 set reports $build/reports
 file mkdir $reports
 
+# Antenna diodes at the SRAMs
+source flow/macro_diodes.tcl
+set block [ord::get_db_block]
+insert_macro_diodes $block $sram $antenna_cell $tie_masters
+detailed_placement
+check_placement -verbose
+global_connect
+check_macro_diodes $block $sram $antenna_cell $tie_masters
+
 # Routing layers and capacity
 # Metal2 and Metal3 keep most of their tracks for the detailed router, which runs far faster when they are not
 # filled to the brim. Metal4 and Metal5 are nearly free in the band.

@@ -18,9 +18,14 @@ PATCH_DB ?= build/a1/final.odb
 PATCH_RECORD ?= $(dir $(PATCH_DB))patch.json
 PATCH_REPORT ?= build/checks/patch_guard/patch_guard.rpt
 FAULT_BASE ?= build/flow/final.odb
+ANTENNA_GDS ?= build/flow/final.gds
+ANTENNA_DEF ?= $(basename $(ANTENNA_GDS)).def
+ANTENNA_WORK ?= build/checks/antenna/ife
+LEVELS3_MUTANT_WORK := build/checks/levels3_mutant
 
 .PHONY: checks xcheck scan-shift utilization clock-report hold-share spare-cells patch-guard
 .PHONY: patch-guard-fault eco-spare-guard-fault spare-patch-test hold-share-fault spef-opens-test
+.PHONY: antenna-strict antenna-strict-test levels3 levels3-mutant
 
 checks: xcheck scan-shift utilization clock-report hold-share spare-cells
 
@@ -76,6 +81,30 @@ spare-patch-test:
 # The extraction check on a net with a pin apart, an empty file and a whole net
 spef-opens-test:
 	tests/spef_opens/run
+
+# Antenna faults in the final GDS, by the kit's antenna deck in its strict form (over half an hour)
+antenna-strict:
+	scripts/antenna_strict $(ANTENNA_GDS) $(ANTENNA_DEF) $(ANTENNA_WORK)
+
+# The strict antenna check on small layouts: one that passes and two that must fail
+antenna-strict-test:
+	tests/antenna_strict/run
+
+# The testbench's runs with the engine at LEVELS = 3
+levels3:
+	scripts/levels3_bench
+
+# The LEVELS = 3 bench on a bad RTL, which passes only when the bench fails
+# The level-1 band's odd-row flag inverted (ife_plan.sv) changes only LEVELS = 3, which sign-off's bench does not
+# build. A copy of the RTL with the flag inverted goes to the build folder.
+levels3-mutant:
+	rm -rf $(LEVELS3_MUTANT_WORK)/rtl
+	mkdir -p $(LEVELS3_MUTANT_WORK)
+	cp -r rtl $(LEVELS3_MUTANT_WORK)/rtl
+	sed -i 's/next.band1.odd   = (y % 4 == 0);/next.band1.odd   = (y % 4 != 0);/' $(LEVELS3_MUTANT_WORK)/rtl/ife_plan.sv
+	! cmp -s rtl/ife_plan.sv $(LEVELS3_MUTANT_WORK)/rtl/ife_plan.sv || { echo "levels3-mutant: the flag's line is not in rtl/ife_plan.sv"; exit 1; }
+	scripts/levels3_bench --rtl $(LEVELS3_MUTANT_WORK)/rtl --work $(LEVELS3_MUTANT_WORK) --expect-fail \
+		"+test=random +seed=1"
 
 # Layout picture for the README
 .PHONY: picture
