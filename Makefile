@@ -32,7 +32,8 @@ revb-early: flow-synth
 	$(SIGNOFF) run signoff/ife_revb.toml --early $(FLOW_BUILD)/synth.v
 
 # Checks of every landing
-test: model-check function formal ci-flow xcheck-netlist revb-early spef-opens-test
+test: model-check function formal ci-flow xcheck-netlist revb-early spef-opens-test antenna-strict-test levels3 \
+	levels3-mutant
 
 # Rebuild to GDS and run the full sign-off, outside CI
 # The two levels run one after the other, so that no two sign-offs are at DRC and LVS together, and rev B runs

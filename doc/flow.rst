@@ -256,6 +256,23 @@ at both corners.
 Routing
 -------
 
+Before global routing, every SRAM input that is neither the clock pin nor
+tied, and every gate that an SRAM output drives, gets an ``sg13g2_antennanp``
+diode beside it (``flow/macro_diodes.tcl``): at the pin's x on the nearest row
+of the band for an SRAM input, at the gate for a gate, then legalized. The
+SRAMs' LEF gives each input's gate area and the pin's own metal, but
+``check_antennas`` does not count the metal and the gates inside the macro,
+and in the GDS a driver protects a gate only from the layer on which the net
+joins it. A net that reaches an SRAM input on Metal3 and its driver over
+Metal4 can then break the kit's antenna rule while ``check_antennas`` passes,
+and any new route moves such a fault to another net, so every such pin gets a
+diode and not only those that a check finds. The clock pin is left out, since
+it is a leaf of the balanced SRAM branch, whose buffer stands beside the
+macro, and so are tied inputs, whose own tie cell stands beside the pin. The
+fill stage checks that every such load still shares its net with a diode, and
+the ECO of rev B gives a diode to each load that its repair moves onto a new
+net.
+
 Signals are routed on Metal2 to Metal5, with Metal1 for pin access. The global
 router keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5 in
 reserve, since the detailed router runs much faster when the lower layers are
@@ -300,7 +317,24 @@ Sign-off
 inputs changed, and runs ``signoff run signoff/ife.toml`` with every check, followed by the project's
 own checks on the final database: ``xcheck`` on ``final.v``, ``scan-shift``,
 ``utilization``, ``clock-report`` with the sign-off parasitics and
-``hold-share`` and ``spare-cells``. It fails when any of them fails. A release run starts from a
+``hold-share`` and ``spare-cells``, and ``antenna-strict`` on the GDS, which
+runs beside sign-off. It fails when any of them fails.
+
+``make antenna-strict`` runs the kit's antenna deck in a strict form, made
+from the kit's deck at run time by ``scripts/antenna_strict``: a diode or a
+driver protects a gate only from the layer on which the net joins it, and
+every gate is held to rule Ant.b, 200 for the cumulative metal over the gate
+area. The kit's own deck counts any diffusion on the net as protection on
+every layer, even where only a higher metal joins it, so it passes such
+faults, and sign-off's ``antenna`` check reads the flow's ``check_antennas``,
+which does not see the metal and the gates inside the macros. Any marker of
+any antenna rule fails the check, and so does a missing rule category or a
+deck that stops. ``build/checks/antenna/NAME/antenna.rpt`` names each marker's
+rule, place, instance and ratio. ``make antenna-strict-test`` (in ``make
+test``) builds three small layouts from the kit's inverter and diode: 20 um
+of Metal2 on the input passes, 400 um of Metal2 fails Ant.b on Metal2, and
+400 um of Metal3 whose diode joins it only through Metal4 fails Ant.b on
+Metal3, where the kit's own deck passes it. A release run starts from a
 clean checkout, and ``make signoff SIGNOFF_ARGS=--record`` renews
 ``runs/signoff.csv``. Power comes from the
 testbench's ``workload`` run. For the static drop, the supplies are fed where
