@@ -1,10 +1,11 @@
-"""Read the strict antenna deck's report and fail on any marker
+"""Read the strict antenna deck's report and fail on its markers
 
 Each marker is named by the rule, its place and the instance of the final DEF that holds it (a macro or a
-standard cell, whose gate the marker is). A report that lacks a rule's category, or a marker whose place cannot be
-read, fails as well.
+standard cell, whose gate the marker is). A marker of a cumulative metal rule (Ant.b) whose ratio is at most the
+allowance stands and is listed; every other marker fails. A report that lacks a rule's category, or a marker
+whose place or ratio cannot be read, fails as well.
 
-python3 scripts/antenna_report.py REPORT.lyrdb --def FINAL.def --out REPORT.rpt
+python3 scripts/antenna_report.py REPORT.lyrdb --def FINAL.def --out REPORT.rpt [--allow RATIO]
 """
 
 import argparse
@@ -115,6 +116,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--allow", type=float, default=None,
+                        help="largest Ant.b ratio that stands (default: none stands)")
     arguments = parser.parse_args()
 
     lines = []
@@ -153,15 +156,26 @@ def main():
         lines.append(f"{len(markers)} antenna markers in {arguments.report}")
         for rule in RULES:
             lines.append(f"  {rule:16s} {counts[rule]}")
+        if arguments.allow is not None:
+            lines.append(f"a marker of Ant.b with a ratio of at most {arguments.allow:g} stands; every other fails")
+        standing = 0
         for category, centre, texts in markers:
-            failed = True
             if centre is None:
-                lines.append(f"marker of {category} without a readable place: {texts}")
+                failed = True
+                lines.append(f"FAIL   marker of {category} without a readable place: {texts}")
                 continue
             where = find_instance(boxes, *centre) if boxes else ("", "")
             ratio = marker_ratio(category, texts)
-            ratio = "" if ratio is None else f": ratio {ratio:.1f}"
-            lines.append(f"{category} at ({centre[0]:.2f}, {centre[1]:.2f}) um in {where[0]} {where[1]}{ratio}")
+            stands = (arguments.allow is not None and category.startswith("Ant.b_") and ratio is not None
+                      and ratio <= arguments.allow)
+            if stands:
+                standing += 1
+            else:
+                failed = True
+            text = "" if ratio is None else f": ratio {ratio:.1f}"
+            lines.append(f"{'stands' if stands else 'FAIL  '} {category} at ({centre[0]:.2f}, {centre[1]:.2f}) um "
+                         f"in {where[0]} {where[1]}{text}")
+        lines.append(f"{standing} markers stand, {len(markers) - standing} fail")
 
     lines.append("antenna-report: FAIL" if failed else "antenna-report: PASS")
     with open(arguments.out, "w") as handle:

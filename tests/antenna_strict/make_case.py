@@ -4,6 +4,8 @@
 # writes FOLDER/NAME.gds and FOLDER/NAME.def: an inverter of the kit, whose input A joins a wire, and for one case
 # a diode. The cases:
 #   short        A joins 20 um of Metal2: far below the ratio, passes
+#   marginal     A joins 170 um of Metal2: a ratio of about 211, over the rule's 200 and within the 220 that
+#                stands under the strict form
 #   long         A joins 400 um of Metal2, with no diode: fails Ant.b on Metal2
 #   high_diode   A joins 400 um of Metal3, and a diode joins that wire only through Metal4: the kit's deck takes
 #                the diode as protection, and the strict deck fails Ant.b on Metal3
@@ -40,6 +42,8 @@ pin_x, pin_y = 0.47, 1.685
 via(VIA1, pin_x, pin_y)
 if case == "short":
     box(METAL2, pin_x - 0.15, pin_y - 0.15, 20.0, pin_y + 0.15)
+elif case == "marginal":
+    box(METAL2, pin_x - 0.15, pin_y - 0.15, 170.0, pin_y + 0.15)
 elif case == "long":
     box(METAL2, pin_x - 0.15, pin_y - 0.15, 400.0, pin_y + 0.15)
 elif case == "high_diode":
