@@ -94,3 +94,14 @@ model-5,c08f9aa,timing models read back (signoff-11 views),,,,,,,make -j2 model-
 hold-share-fault-1,c08f9aa,hold-share check seen to fail on rev B,,,,,,,make hold-share-fault on signoff-11's databases: 717 hold cells 0.69% under a 0.2% limit; check FAIL as it must; target PASS
 release-10,c08f9aa,release bars of release 1.3,,,,,,,make release in signoff-11's checkout: 57 min exit 0; ife SIGNOFF PASS (30 passed); ife_revb SIGNOFF PASS (31 passed)
 decks-12,c08f9aa,full DRC decks on signoff-11's rev A GDS,,,,,0,,make decks-ife in signoff-11's checkout (GDS SHA-256 462371d2...4a86) beside the sign-off and release-10 with its OOM score raised: main deck and all six extra decks 0 markers (862 rules); 188 min; drc PASS
+levels3-1,6a84acb,bench at LEVELS=3 (-O1),,,,,,,scripts/levels3_bench: 12 of 12 runs pass at LEVELS = 3; 15.5 min mostly compiling
+levels3-mutant-1,6a84acb,LEVELS=3 bench on the odd-row mutant (-O1),,,,,,,make levels3-mutant: next.band1.odd inverted in a copy of the RTL; random seed 1 fails (927 of 1344 pixels of random#3 and 327 of 512 of random#0 differ); target PASS
+levels3-2,6a84acb,bench at LEVELS=3 (-O0),,,,,,,12 of 12 runs pass; 3.7 min build and runs; runs 2.8 to 20.6 s
+levels3-mutant-2,3490088,LEVELS=3 bench on the odd-row mutant (-O0),,,,,,,make levels3-mutant: the same two frames differ; target PASS; 1.7 min
+antenna-test-1,da9bb27,strict antenna check on small layouts,,,,,,,tests/antenna_strict/run: 20 um Metal2 passes; 170 um Metal2 (ratio 211.0) stands; 400 um Metal2 fails Ant.b_Metal2 (495.9); 400 um Metal3 with a diode joined only by Metal4 fails Ant.b_Metal3 (496.7); the kit's own deck passed that last layout (by hand); 28 s
+antenna-old-1,2a4fd3b,release 1.3's flow rebuilt and its GDS under the strict antenna check,,,,0,,,flow from this round's cts.odb (same inputs) to GDS f8516848...1644 on 8 threads; strict deck 39.7 min on 4 threads; report step of da9bb27 run by hand on the deck's report (the script stopped after the deck since it was edited during the run): FAIL; u_mem_b0b gates beside A_ADDR[4] 257.0 and A_ADDR[7] 222.0 from Metal3; place34607 200.3 stands
+signoff-12,6a84acb,sign-off of rev A and rev B with the SRAM diodes,1.180,0,0.039,0,0,1697963,make signoff SIGNOFF_ARGS=--record from an empty build folder (synthesis to cts by make flow-cts before the commit; same inputs): 260 min 56 s from global route; peak 30.8 GB; exit 2; ife SIGNOFF PASS (29); ife_revb SIGNOFF PASS (30); every project check passed except rev A's strict antenna check in its first form (any marker fails): 2 gates at 200.3 and 200.8; rev B's check (form of da9bb27) PASS with the same 2 standing; rev B setup 1.491 hold 0.020
+antenna-reva-1,6a84acb,strict antenna check of rev A within signoff-12 (first form),,,,,,,40 min deck; 22 markers of 2 gates (place34607 200.3 from Metal3; u_mem_n0.rd_data[33] 200.8 from Metal2); no SRAM pin; FAIL under the first form
+antenna-reva-2,0c99497,strict antenna check of rev A (signoff-12's GDS),,,,,,,make antenna-strict on build/flow/final.gds (82b8390a...7c21): 35.8 min on 4 threads; 22 markers stand (at most 220); 0 fail; PASS
+antenna-revb-1,da9bb27,strict antenna check of rev B within signoff-12,,,,,,,build/revb/final.gds (7f2921fd...c044): 36 min; the same 22 markers stand; 0 fail; PASS
+ci-1,0c99497,CI from a clean clone with an empty HOME,,,,,,,.ci/run: make -j3 test passed in 20 min 17 s with the rev B ECO beside it

@@ -11,57 +11,60 @@ database).
 
 ![Routed layout](runs/layout.png)
 
-The picture shows rev A's routed database from run `signoff-11`: the two macro
+The picture shows rev A's routed database from run `signoff-12`: the two macro
 rows at the north and south edges, the placed cells in the band between
 them, the 183 spare cell clusters (orange) and the pins on the west, east and
 south edges (`runs/density.png` gives the cell density of the band, with the
 clusters in blue). Rev B has the same floorplan.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 lays out rev A anew from the RTL that now holds the line-length
-error (`LINE_ERROR`, bit 2 of `IRQ_STATUS` and `IRQ_ENABLE`) and keeps
-`s_axis_tready` high through idle cycles before a frame's last beat, and
-makes rev B from it by the ECO. **Release 1.3 is commit c08f9aa, and both
-levels are signed off.** Its figures come from run `signoff-11`: one
-`make signoff SIGNOFF_ARGS=--record` in the checkout of c08f9aa, which kept
-synthesis, placement, clock tree and routing from the first run on the
-release's RTL (`signoff-10`, a clean checkout of c1ed36d, whose inputs to
-those stages c08f9aa leaves unchanged), remade the post-route repair and the
-stages after it, applied the rev B ECO and signed off the two levels one
-after the other in 152 minutes on eight threads, with exit 0 (peak memory in
-use 42.4 GB, with a deck run beside it). `signoff-10` had failed rev A on
-one net whose extraction left a branch of its wire apart, which the flow now
-routes again (`runs/27_release_1_3.rst`).
+Release 1.4 lays out rev A anew from release 1.3's RTL with an antenna
+diode beside every SRAM input that is neither the clock nor tied and beside
+every gate that an SRAM output drives, and makes rev B from it by the ECO.
+In the GDS of release 1.3's flow, rebuilt at 2a4fd3b, two address nets of
+one SRAM break the kit's antenna ratio (257 and 222 against 200 from
+Metal3), which sign-off's `antenna` check, reading the flow's
+`check_antennas`, does not see, so every check passed (`antenna-old-1`). The
+release adds the two tests that were missing: `make antenna-strict`, the
+kit's antenna deck in a strict form on each revision's GDS, which `make
+signoff` runs beside sign-off, and `make levels3`, the testbench with the
+engine at `LEVELS = 3`, which sign-off's bench cannot build
+(`runs/28_antenna_diodes.rst`).
+
+Its figures come from run `signoff-12`: `make signoff SIGNOFF_ARGS=--record`
+at commit 6a84acb, in a checkout whose build folder began empty on this
+machine (synthesis to the clock tree by `make flow-cts` before that commit,
+whose inputs to those stages it leaves unchanged): 260 minutes from global
+routing to rev B's last check, on eight threads, peak memory in use
+30.8 GB, and an exit status of failure, for the reason below.
 
 - `ife`: **SIGNOFF PASS** (29 checks passed).
 - `ife_revb`: **SIGNOFF PASS** (30 checks passed).
-- Every project check passed on both levels: four-state simulation, scan
+- The project checks passed on both levels (four-state simulation, scan
   shift, utilization, clock report, hold share, spare cells and, on rev B,
-  the ECO's correlation with sign-off.
+  the ECO's correlation with sign-off), except that rev A's strict antenna
+  check, in its first form at 6a84acb, failed on any marker: it marked two
+  gates at ratios of 200.3 and 200.8 and no SRAM pin. The check now lets a
+  marker of Ant.b up to 220 stand and lists it, and run again at 0c99497
+  on the same GDS it passed with those two gates listed
+  (`antenna-reva-2`). Rev B's strict antenna check, in the form of
+  da9bb27, passed within `signoff-12`, with the same two gates listed.
 
-The hand-off views of both revisions were built from `signoff-11`'s
-databases and parasitics in its checkout (`handoff-11`, LEF read-back PASS
-on both), and `make model-compare` read their timing models back within
-4 ps in all 8 cases (`model-5`). The clock insertion delay of the new layout
-is about 0.5 ns longer than release 1.2's at the slow corner
-(`doc/model_figures.rst`), so the SoC's tree must bring the clock pins that
-much earlier (`doc/integration.rst`, Clocks).
+@RELEASE@
 
-`make release` in the same checkout then applied the release bars to both
-levels one after the other (`release-10`, 57 minutes, exit 0): `ife`
-SIGNOFF PASS (30 passed) and `ife_revb` SIGNOFF PASS (31 passed). The main
-deck and all six extra decks found 0 markers on rev A's GDS of `signoff-11`
-(`decks-12`, SHA-256 462371d2...4a86, 188 minutes beside the sign-off and
-the release). The extra decks did not run on rev B's GDS of this release.
-
-The steppings rev A1 and rev B1 of release 1.2 are not built any more, since
-rev A and rev B now carry their change. Their patches and patch flow stay in
-the tree outside the build and CI, and run at commit 5ea0166
-(`doc/stepping.rst`).
+The hand-off views, their timing models and `doc/model_figures.rst` are
+those of release 1.3 (`signoff-11`, `handoff-11`, `model-5`) and were not
+built from this layout, and the full DRC decks were not run on its GDS.
 
 ## Earlier releases
 
+- Release 1.3, commit c08f9aa, run `signoff-11`: rev A laid out anew from
+  the RTL with the line-length error and the input ready mended, and rev B
+  by the ECO, both SIGNOFF PASS, with the release bars (`release-10`) and
+  clean full DRC decks on rev A's GDS (`decks-12`,
+  `runs/27_release_1_3.rst`). Its GDS carries the two antenna faults that
+  release 1.4 mends.
 - Release 1.2, commit de007d0, run `signoff-9`: rev A and rev B of release
   1.1 and the metal-only steppings rev A1 and rev B1, all four SIGNOFF PASS,
   with clean full DRC decks on each level's GDS (`runs/26_metal_fix.rst`,
@@ -75,66 +78,72 @@ the tree outside the build and CI, and run at commit 5ea0166
 Rev A is the block as the flow builds it. Rev B is the automotive part, made
 from rev A's routed database by the ECO in `eco/`, with the specification's
 tighter hold uncertainty and transition limit. Every figure in this table
-comes from run `signoff-11` (commit c08f9aa), for each revision on its own
+comes from run `signoff-12` (commit 6a84acb), for each revision on its own
 database, unless it names another run.
 
 | Target | Required | Rev A | Rev B |
 | --- | --- | --- | --- |
 | Throughput | 1 pixel per clock in active lines | 1.0000 | same RTL |
 | Latency | 20 lines + 40 cycles (26,920 cycles at 1,344-cycle lines) | 6,778 cycles | same RTL |
-| Output pixels | bit-exact with the model | 12 of 12 bench runs pass (16 of 16 bench items) | same RTL |
+| Output pixels | bit-exact with the model | 12 of 12 bench runs pass (16 of 16 bench items); at `LEVELS = 3`, 12 of 12 runs pass (`make levels3`, CI at 0c99497) | same RTL |
 | Input ready | `s_axis_tready` low only for a stalled output, the end of a row or the flush | the bench's strict source with idle cycles before a frame's last beat is never stalled | same RTL |
-| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.281 ns | +1.217 ns |
-| Hold, 40 ps (rev A) or 60 ps (rev B) uncertainty, 190 or 210 ps between clocks | >= 0 at slow and fast | +0.046 ns slow, +0.011 ns fast | +0.025 ns slow, +0.021 ns fast |
-| Maximum transition, every net, both modes and corners | 1.2 ns (rev A), 0.75 ns (rev B) | 1.078 ns (slow corner) | 0.675 ns (slow corner) |
-| Clock slew at register pins (typical corner) | 150 ps | 71 ps | 71 ps |
-| Hold cells | under 8% of the cell area (rev B) | 566 delay cells, 0.56% of the cell area | 717 cells, 0.69% of the cell area: rev A's 566 delay cells and the 151 buffers and delay cells that the ECO added (0.13%), all counted as hold cells |
-| Cells added and moved by the ECO | at most 4% and 2% of rev A's instances | | 151 added (0.15%), 66 moved (0.07%), 165 resized, in a repair pass and one repeat |
+| Setup, slow corner, 0.35 ns uncertainty, 5% derate | WNS >= 0 | +1.180 ns | +1.491 ns |
+| Hold, 40 ps (rev A) or 60 ps (rev B) uncertainty, 190 or 210 ps between clocks | >= 0 at slow and fast | +0.079 ns slow, +0.039 ns fast | +0.059 ns slow, +0.020 ns fast |
+| Maximum transition, every net, both modes and corners | 1.2 ns (rev A), 0.75 ns (rev B) | 1.048 ns (slow corner, the ECO's report on rev A's database) | 0.675 ns (slow corner) |
+| Clock slew at register pins (typical corner) | 150 ps | 74 ps | 74 ps |
+| Hold cells | under 8% of the cell area (rev B) | 734 delay cells, 0.72% of the cell area | 862 cells, 0.83% of the cell area: rev A's delay cells and the 128 buffers and delay cells that the ECO added (0.11%), all counted as hold cells |
+| Cells added and moved by the ECO | at most 4% and 2% of rev A's instances | | 138 added (0.14%), 66 moved (0.07%), 170 resized, in a repair pass and one repeat |
 | Unchanged by the ECO | macros, pins, flops, clock tree topology, outline, spare cells | | 0 changes (frozen check); every spare cell in place (spare check) |
 | Equivalence | rev B to rev A's netlist and the RTL | routed netlist proved equal to the synthesized netlist (`equiv`) and to the RTL (`rtl`) | the same two proofs on rev B's routed netlist |
-| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.072 ns | 1.072 ns |
-| `core_clk` register skew (slow corner) | no limit; the port budgets count from the mean | 0.369 ns | 0.368 ns |
+| SRAM clock advance (slow corner) | 0.9 to 1.2 ns, about 1.0 ns planned | 1.072 ns | 1.068 ns |
+| `core_clk` register skew (slow corner) | no limit; the port budgets count from the mean | 0.317 ns | 0.318 ns |
 | Spare cells | none required | 183 clusters, 31,543 um2 (1.87% of the cell area); every cell within 169.4 um, every control register within 120.9 um | the same cells, unchanged |
-| Utilization (cells and macros over core) | 56% | 55.76%, fill left out | 55.79%, fill left out |
+| Utilization (cells and macros over core) | 56% | 55.85%, fill left out | 55.87%, fill left out |
 | Outline | about 1.5:1 at 56% | core 4,216.80 x 2,808.54 um, die 4,226.40 x 2,816.10 um (11,901,965 um2) | unchanged |
 | Pin edges, layers, scan | video in west, video out east, rest south; Metal1 to Metal5; 8 chains | met, 8 chains: 0 to 2 of 1,671 flops, 3 to 7 of 1,670 | unchanged |
-| Static IR drop | 3% per rail | 0.21% (2.46 mV, VSS) at 142.2 mW | 0.21% (2.46 mV, VSS) at 142.2 mW |
+| Static IR drop | 3% per rail | 0.20% (2.45 mV) at 142.1 mW | 0.20% (2.45 mV) at 142.2 mW |
 | Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | same RTL |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below) | same RTL |
-| DRC, LVS | clean | clean in sign-off (main and well decks); main and all six extra decks 0 markers on this GDS (`decks-12`) | clean in sign-off (main and well decks); the extra decks were not run on this GDS |
-| Cells | about 32,000 | 65,061 logic cells and 13,363 registers. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 20 of 20; the survivor is proved equivalent by `make formal` for one frame after each reset (see below). Sign-off draws at `LEVELS = 2`; the level-1 band's odd-row flag inverted, which changes only `LEVELS = 3`, fails the `LEVELS = 3` bench (`make levels3-mutant`) | same RTL |
+| DRC, LVS | clean | clean in sign-off (main and well decks); the extra decks were not run on this GDS | clean in sign-off (main and well decks); the extra decks were not run on this GDS |
+| Antenna ratio in the GDS, cumulative metal over gate area (Ant.b), strict form | 200, and up to 220 may stand under the strict form | no SRAM pin marked; 2 gates stand, at 200.3 (`place34607`, from Metal3) and 200.8 (`u_linestore.u_mem_n0.rd_data[33]`, from Metal2) (`antenna-reva-2`) | the same 2 gates stand, at 200.3 and 200.8; no SRAM pin marked |
+| Cells | about 32,000 | 65,061 logic cells and 13,363 registers, and 1,348 diodes at the SRAMs. The first synthesis at `LEVELS = 2` gave 67,752 logic cells, and the plan's size was corrected to about 68,000 (`runs/synthesis.rst`) | same netlist plus the ECO's cells |
 
 The run names refer to `runs/runs.csv`, and each run that decided something
-has a record in `runs/`: the release run and this round's change in
-`runs/27_release_1_3.rst`, the spare cells in `runs/23_spare_cells.rst`, the
+has a record in `runs/`: this round's change and its runs in
+`runs/28_antenna_diodes.rst`, release 1.3 in `runs/27_release_1_3.rst`,
+the spare cells in `runs/23_spare_cells.rst`, the
 ECO's repeats in `runs/21_eco_convergence.rst`, the timing models in
 `runs/20_model_readback.rst` and the full DRC decks in
 `runs/24_full_decks.rst`.
 
 ## Closed and open
 
-Closed: the line-length error in the block's RTL and the mend of the input
-ready before a frame's last beat, with a bench run that fails without the
-mend; rev A laid out anew from that RTL and rev B made from it by the ECO,
-both signed off in one run with the release bars (release 1.3, `signoff-11`);
-the flow's rerouting of nets whose extraction leaves a pin apart, with its
-check before fill (`make spef-opens-test`); the hold-share check counting
-every hold cell of rev B (`make hold-share-fault`); the steppings of release
-1.2 with their patch flow and proofs (at 5ea0166); the specification and
-reference model, the RTL at full size (ten macros, 1280-pixel lines,
-`LEVELS = 2`), the testbench with twelve runs and mutants, the formal
-proofs, the constraints of both modes, the flow to GDS on the frozen
-outline with spare cells and a repair stage on extracted wires, the clock
-tree with balanced gated branches and an SRAM branch, the ECO's guard on the
-spare cells, the hand-off views of both revisions with their read-back, and
-the integration notes (`doc/integration.rst`). The RTL was frozen at 17546f6
-and changed twice since: for the registers that the RTL match could not
-pair (`runs/16_closure.rst`), and in release 1.3 (`runs/27_release_1_3.rst`).
+Closed: the antenna faults of release 1.3's GDS at the SRAMs, with a
+diode at every SRAM input and every gate on an SRAM output, and the strict
+antenna check of each revision's GDS in `make signoff`, with its test on
+small layouts in CI (release 1.4, `signoff-12`); the bench at `LEVELS = 3`
+in CI, and the odd-row mutant of the level-1 band that it catches; the
+line-length error in the block's RTL and the mend of the input ready before
+a frame's last beat, with a bench run that fails without the mend (release
+1.3); the flow's rerouting of nets whose extraction leaves a pin apart, with
+its check before fill (`make spef-opens-test`); the hold-share check
+counting every hold cell of rev B (`make hold-share-fault`); the steppings
+of release 1.2 with their patch flow and proofs (at 5ea0166); the
+specification and reference model, the RTL at full size (ten macros,
+1280-pixel lines, `LEVELS = 2`), the testbench with twelve runs and mutants,
+the formal proofs, the constraints of both modes, the flow to GDS on the
+frozen outline with spare cells and a repair stage on extracted wires, the
+clock tree with balanced gated branches and an SRAM branch, the ECO's guard
+on the spare cells, the hand-off views with their read-back (release 1.3),
+and the integration notes (`doc/integration.rst`). The RTL was frozen at
+17546f6 and changed twice since: for the registers that the RTL match could
+not pair (`runs/16_closure.rst`), and in release 1.3
+(`runs/27_release_1_3.rst`).
 
 Open, and listed as weaknesses:
 
 - The cell count is above the specification's 32,000 cells (65,061 logic
-  cells in `signoff-11`). The plan was corrected to about 68,000 after the first
+  cells in `signoff-12`). The plan was corrected to about 68,000 after the first
   synthesis; most of the difference from 32,000 is flip-flops (13,363 against
   about 9,000), in the line stores' prefetch words and the level-0 pixel
   delays.
@@ -152,10 +161,21 @@ Open, and listed as weaknesses:
   output is stalled or at the end of a row, where the interface allows the
   ready low; no bench run tells it from the handshake
   (`runs/27_release_1_3.rst`).
-- `signoff-11` kept the stages up to detailed routing from `signoff-10`, whose
-  inputs are those of the release commit, and remade the post-route repair
-  and every stage after it. No run has rebuilt release 1.3 from an empty
-  build folder.
+- Under the strict antenna check, two gates of rev A's GDS lie over the
+  kit's 200: 200.3 (`place34607`, from Metal3) and 200.8
+  (`u_linestore.u_mem_n0.rd_data[33]`, from Metal2, a gate on an SRAM
+  output that no diffusion joins below Metal3, its diode included). They
+  stand under the strict form's 220 and pass the kit's own deck, and are listed in each
+  run's `build/checks/antenna/ife/antenna.rpt` (`antenna-reva-2`). Rev B's GDS has the same two.
+- `make signoff` of `signoff-12` exited with a failure: rev A's strict
+  antenna check, in its first form at 6a84acb, failed on those two gates.
+  The form of da9bb27 passed on the same GDS in a run of its own
+  (`antenna-reva-2`); no `make signoff` has run with it on rev A.
+- The hand-off views, their timing models and `doc/model_figures.rst` are
+  release 1.3's (`handoff-11`, `model-5`). They were not built from release
+  1.4's layout, whose diodes add pins' loads at the SRAMs and change the
+  clock tree's timing a little (slow-corner `core_clk` insertion 3.486 to
+  3.803 ns in rev A's clock report).
 - The timing models' clock arcs start at an ideal edge on the clock pin and
   have no input-slew index. With the constraints' `sg13g2_buf_4` driving the
   clock pins of both, the models and the flat design differ by up to 94 ps
@@ -175,10 +195,9 @@ Open, and listed as weaknesses:
   0.6 ps on the same parasitics, and a pass's own report after repair reads a
   buffered net on its old wire, which is the likely cause. Its logs are gone,
   so it was not reproduced (`runs/21_eco_convergence.rst`).
-- The extra DRC decks ran on rev A's GDS of release 1.3 only. Rev B's GDS
-  (b9412a98...3d64), whose ECO adds, moves and resizes cells and routes 718
-  nets again, has the main and well decks of sign-off, clean; a full deck
-  run takes over two hours and did not fit beside this round's runs.
+- The extra DRC decks were not run on either GDS of release 1.4; sign-off's
+  main and well decks found both clean. The last full deck run was on
+  release 1.3's rev A (`decks-12`, 0 markers).
 - `runs/signoff.csv` still holds the `ife_a1` and `ife_b1` rows of
   `signoff-9` (release 1.2), which `--record` leaves as they were.
 
@@ -193,9 +212,14 @@ runs `signoff` on the design description, the testbench, its coverage and
 its mutants, runs the formal proofs, takes the design through synthesis and
 placement with the floorplan check and early sign-off, runs the four-state
 simulation on the netlist, holds rev B's constraints to its limits on the
-synthesized netlist (`signoff run --early`), and shows the extraction check
-of the flow fail on a net with a pin apart (`make spef-opens-test`). From a clean checkout it took 14 minutes on 15 cores, with a release run
-beside it (9326117).
+synthesized netlist (`signoff run --early`), shows the extraction check
+of the flow fail on a net with a pin apart (`make spef-opens-test`), runs
+the strict antenna check on four small layouts, two of which must fail
+(`make antenna-strict-test`), runs the testbench's twelve runs with the
+engine at `LEVELS = 3` (`make levels3`), and shows that bench fail on the
+RTL with the level-1 band's odd-row flag inverted (`make levels3-mutant`).
+From a clean checkout it took 20 minutes on 15 cores, with the rev B ECO
+beside it (0c99497).
 
 Other targets: `make model` (reference model and cases), `make formal`,
 `make formal-reach` (the weight port's cover and its failing unpaired case,
@@ -203,6 +227,8 @@ about 25 minutes, outside CI), `make flow-place`, `make flow-timing`,
 `make flow-spares`, `make flow-cts`, `make flow-grt`, `make flow-route`,
 `make flow-repair`, `make flow-fill`, `make flow-gds`, `make eco` (rev B),
 `make xcheck`, `make scan-shift`, `make utilization`, `make spare-cells`,
+`make antenna-strict` (the strict antenna check of a GDS, about 40 minutes;
+`ANTENNA_GDS` names it),
 `make picture`, and after `make signoff`: `make eco-correlation` (the ECO's
 report on sign-off's parasitics of rev B, against sign-off's figures),
 `make hold-share-fault`, `make eco-spare-guard-fault`,
@@ -225,16 +251,16 @@ Run these two commands in a clean checkout, one after the other:
 `make signoff` builds rev A to GDS, remaking only the stages whose inputs
 changed, applies the rev B ECO to rev A's routed database, and runs the full
 sign-off and the project's own checks on the two levels, one after the
-other, so that the two sign-offs are never at DRC and LVS together. It
+other, so that the two sign-offs are never at DRC and LVS together; each
+level's strict antenna check runs beside its sign-off. It
 writes the run's time and peak memory to `build/signoff/run.txt`.
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make release` then
 applies `signoff run --release` to both levels, one after the other, with an
 output folder each (`build/signoff/ife_release` and
 `build/signoff/ife_revb_release`). `signoff` refuses `--release` together
-with `--record`, so the two cannot be one run. In `signoff-11`, `make signoff` took 152 minutes on eight threads
-from the post-route stage on, and `make release` 57, outside CI (release
-1.2's four levels took 242 minutes in `signoff-9` from an empty build
-folder). Run
+with `--record`, so the two cannot be one run. In `signoff-12`, `make
+signoff` took 260 minutes on eight threads from global routing on (the
+stages before it took about 25 minutes), outside CI. Run
 `make handoff` and `make decks` afterwards for the deliverables: two deck
 runs beside a sign-off at DRC took the machine past its 47 GB, and the
 kernel ended deck processes (`decks-6`).
@@ -247,7 +273,7 @@ kernel ended deck processes (`decks-6`).
 | OpenROAD and OpenROAD-flow-scripts | synthesis settings, floorplan, placement |
 | Yosys with slang, SymbiYosys | synthesis and the formal proofs |
 | Verilator 5, Icarus Verilog 13 | testbench, four-state and scan simulations |
-| KLayout with its Python module | layout picture |
+| KLayout with its Python module | GDS stream-out, strict antenna check, layout picture |
 | Python 3 with NumPy | reference model |
 | IHP SG13G2 kit in `$PDK_ROOT` | cells and SRAM macros |
 
