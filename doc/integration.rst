@@ -15,8 +15,9 @@ out release 1.3's RTL again with an antenna diode beside every SRAM input and
 every gate on an SRAM output. The views and the figures in these notes are
 release 1.3's (commit c08f9aa, run ``signoff-11``): the views of release 1.4
 were not built. Its outline, pins, macros and port names are those of release
-1.3; its timing at the pins differs a little, and ``signoff-12``'s figures are
-in the README. The block's RTL holds the ``LINE_ERROR`` status bit, and rev A
+1.3 (the stages up to the clock tree have the same inputs); its timing at the
+pins was not compared with these views, and ``signoff-12``'s figures are in
+the README. The block's RTL holds the ``LINE_ERROR`` status bit, and rev A
 is laid out from it, so the metal-only steppings rev A1 and rev B1 of release
 1.2, which added that bit to release 1.1's layouts, are not built any more
 (Steppings). The views were built by ``make handoff`` from ``signoff-11``'s
