@@ -30,7 +30,9 @@ release adds the two tests that were missing: `make antenna-strict`, the
 kit's antenna deck in a strict form on each revision's GDS, which `make
 signoff` runs beside sign-off, and `make levels3`, the testbench with the
 engine at `LEVELS = 3`, which sign-off's bench cannot build
-(`runs/28_antenna_diodes.rst`).
+(`runs/28_antenna_diodes.rst`). **Release 1.4 is the layout of commit
+6a84acb, whose flow and ECO inputs the later commits keep, and both levels
+are signed off.**
 
 Its figures come from run `signoff-12`: `make signoff SIGNOFF_ARGS=--record`
 at commit 6a84acb, in a checkout whose build folder began empty on this
@@ -51,7 +53,9 @@ routing to rev B's last check, on eight threads, peak memory in use
   (`antenna-reva-2`). Rev B's strict antenna check, in the form of
   da9bb27, passed within `signoff-12`, with the same two gates listed.
 
-@RELEASE@
+`make release` in the same checkout then applied the release bars to rev
+A: `ife` SIGNOFF PASS (30 passed) (`release-11`). Rev B's run of the release
+bars had not ended when this was written.
 
 The hand-off views, their timing models and `doc/model_figures.rst` are
 those of release 1.3 (`signoff-11`, `handoff-11`, `model-5`) and were not
@@ -63,8 +67,8 @@ built from this layout, and the full DRC decks were not run on its GDS.
   the RTL with the line-length error and the input ready mended, and rev B
   by the ECO, both SIGNOFF PASS, with the release bars (`release-10`) and
   clean full DRC decks on rev A's GDS (`decks-12`,
-  `runs/27_release_1_3.rst`). Its GDS carries the two antenna faults that
-  release 1.4 mends.
+  `runs/27_release_1_3.rst`). Its flow, rebuilt at 2a4fd3b, gives a GDS
+  with the two antenna faults that release 1.4 mends (`antenna-old-1`).
 - Release 1.2, commit de007d0, run `signoff-9`: rev A and rev B of release
   1.1 and the metal-only steppings rev A1 and rev B1, all four SIGNOFF PASS,
   with clean full DRC decks on each level's GDS (`runs/26_metal_fix.rst`,
