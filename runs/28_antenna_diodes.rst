@@ -180,4 +180,11 @@ rev B's 0.274 ns higher; why rev B's worst path gained that much in the ECO
 was not traced. Rev A has 168 more delay cells (734 against 566). The ECO's
 correlation with sign-off on rev B was within 0.4 ps.
 
-__RELEASE__
+Release bars
+------------
+
+``make release`` in the same checkout (``release-11``) applied the release
+bars to rev A: ``ife`` SIGNOFF PASS (30 passed; not applicable: frozen,
+rebuilt, levels, faults). Rev B's run had not ended when this was written.
+The hand-off views and the full DRC decks were not built or run on this
+layout.

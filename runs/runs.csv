@@ -105,3 +105,4 @@ antenna-reva-1,6a84acb,strict antenna check of rev A within signoff-12 (first fo
 antenna-reva-2,0c99497,strict antenna check of rev A (signoff-12's GDS),,,,,,,make antenna-strict on build/flow/final.gds (82b8390a...7c21): 35.8 min on 4 threads; 22 markers stand (at most 220); 0 fail; PASS
 antenna-revb-1,da9bb27,strict antenna check of rev B within signoff-12,,,,,,,build/revb/final.gds (7f2921fd...c044): 36 min; the same 22 markers stand; 0 fail; PASS
 ci-1,0c99497,CI from a clean clone with an empty HOME,,,,,,,.ci/run: make -j3 test passed in 20 min 17 s with the rev B ECO beside it
+ci-2,92e4bff,CI from a clean clone with an empty HOME,,,,,,,.ci/run: make -j3 test passed in 17 min 20 s with the release run beside it
