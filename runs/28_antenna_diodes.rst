@@ -183,8 +183,15 @@ correlation with sign-off on rev B was within 0.4 ps.
 Release bars
 ------------
 
-``make release`` in the same checkout (``release-11``) applied the release
-bars to rev A: ``ife`` SIGNOFF PASS (30 passed; not applicable: frozen,
-rebuilt, levels, faults). Rev B's run had not ended when this was written.
+``make release`` in the same checkout (``release-11``, 92 min 31 s, exit 0,
+peak memory in use 27.8 GB, with CI beside it for 17 minutes) applied the
+release bars to both levels one after the other:
+
+.. code-block:: none
+
+   SIGNOFF PASS ife: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ife_revb: 31 passed; not applicable: rebuilt, levels, faults
+   release: every level passed the release bars
+
 The hand-off views and the full DRC decks were not built or run on this
 layout.

@@ -106,3 +106,4 @@ antenna-reva-2,0c99497,strict antenna check of rev A (signoff-12's GDS),,,,,,,ma
 antenna-revb-1,da9bb27,strict antenna check of rev B within signoff-12,,,,,,,build/revb/final.gds (7f2921fd...c044): 36 min; the same 22 markers stand; 0 fail; PASS
 ci-1,0c99497,CI from a clean clone with an empty HOME,,,,,,,.ci/run: make -j3 test passed in 20 min 17 s with the rev B ECO beside it
 ci-2,92e4bff,CI from a clean clone with an empty HOME,,,,,,,.ci/run: make -j3 test passed in 17 min 20 s with the release run beside it
+release-11,6a84acb,release bars of release 1.4,,,,,,,make release in signoff-12's checkout (at 92e4bff; same flow inputs): 92 min 31 s exit 0; ife SIGNOFF PASS (30 passed); ife_revb SIGNOFF PASS (31 passed)

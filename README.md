@@ -53,9 +53,10 @@ routing to rev B's last check, on eight threads, peak memory in use
   (`antenna-reva-2`). Rev B's strict antenna check, in the form of
   da9bb27, passed within `signoff-12`, with the same two gates listed.
 
-`make release` in the same checkout then applied the release bars to rev
-A: `ife` SIGNOFF PASS (30 passed) (`release-11`). Rev B's run of the release
-bars had not ended when this was written.
+`make release` in the same checkout then applied the release bars to both
+levels one after the other (`release-11`, 93 minutes with CI beside it,
+exit 0): `ife` SIGNOFF PASS (30 passed) and `ife_revb` SIGNOFF PASS (31
+passed).
 
 The hand-off views, their timing models and `doc/model_figures.rst` are
 those of release 1.3 (`signoff-11`, `handoff-11`, `model-5`) and were not
