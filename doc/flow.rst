@@ -338,7 +338,8 @@ antenna-strict-test`` (in ``make test``) builds four small layouts from the
 kit's inverter and diode: 20 um of Metal2 on the input passes, 170 um of
 Metal2 (a ratio of 211.0) stands and is listed, 400 um of Metal2 fails Ant.b
 on Metal2, and 400 um of Metal3 whose diode joins it only through Metal4
-fails Ant.b on Metal3, where the kit's own deck passes it. A release run starts from a
+fails Ant.b on Metal3 (the kit's own deck, run on that layout by hand, found
+no marker). A release run starts from a
 clean checkout, and ``make signoff SIGNOFF_ARGS=--record`` renews
 ``runs/signoff.csv``. Power comes from the
 testbench's ``workload`` run. For the static drop, the supplies are fed where

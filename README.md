@@ -170,8 +170,9 @@ Open, and listed as weaknesses:
   kit's 200: 200.3 (`place34607`, from Metal3) and 200.8
   (`u_linestore.u_mem_n0.rd_data[33]`, from Metal2, a gate on an SRAM
   output that no diffusion joins below Metal3, its diode included). They
-  stand under the strict form's 220 and pass the kit's own deck, and are listed in each
-  run's `build/checks/antenna/ife/antenna.rpt` (`antenna-reva-2`). Rev B's GDS has the same two.
+  stand under the strict form's 220 and are listed in each run's
+  `build/checks/antenna/ife/antenna.rpt` (`antenna-reva-2`); the kit's own
+  deck was not run on this GDS. Rev B's GDS has the same two.
 - `make signoff` of `signoff-12` exited with a failure: rev A's strict
   antenna check, in its first form at 6a84acb, failed on those two gates.
   The form of da9bb27 passed on the same GDS in a run of its own
